@@ -1,0 +1,94 @@
+# hand-off views of the routed block
+VIEWS = build/views
+VIEWS_WORK = $(VIEWS)/work
+VIEW_SOURCE ?= $(RESULTS)
+VIEW_DB = $(VIEW_SOURCE)/6_final.odb
+VIEW_CORNERS = SS TT FF
+VIEW_MODES = func shift
+VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/brenta_era_$(corner).spef)
+VIEW_FILES = $(VIEWS)/brenta_era.gds $(VIEWS)/brenta_era.lef $(VIEWS)/brenta_era.v \
+             $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/brenta_era_$(corner).lib) $(VIEW_SPEFS) \
+             $(foreach mode,$(VIEW_MODES),$(VIEWS)/brenta_era_$(mode).sdc)
+
+# Each router session takes NUM_CORES threads, so 'make -j 3 views NUM_CORES=1' writes the three
+# corners side by side on three threads.
+VIEW_RUN = $(ORFS) run LOG_DIR=$(CURDIR)/$(VIEWS)/logs
+CHECK_VIEWS = $(PYTHON_EXE) scripts/check_views.py
+
+define view_inputs
+	@for file in $(1); do test -s "$$file" || { echo "views: missing input $$file" >&2; exit 1; }; done
+	@mkdir -p $(VIEWS_WORK)
+endef
+
+.PHONY: views check-views test-views
+
+views: $(VIEW_FILES)
+	$(CHECK_VIEWS) $(VIEWS)
+
+check-views:
+	$(CHECK_VIEWS) $(VIEWS)
+
+# layout
+$(VIEWS)/brenta_era.gds: $(VIEW_SOURCE)/6_final.gds
+	$(call view_inputs,$<)
+	cp $< $(VIEWS_WORK)/brenta_era.gds
+	mv $(VIEWS_WORK)/brenta_era.gds $@
+
+$(VIEWS)/brenta_era.lef $(VIEWS)/brenta_era.v &: $(VIEW_DB) flow/write_views.tcl
+	$(call view_inputs,$<)
+	$(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_layout \
+	  VIEW_DB=$(abspath $(VIEW_DB)) VIEW_LEF=$(CURDIR)/$(VIEWS_WORK)/brenta_era.lef \
+	  VIEW_NETLIST=$(CURDIR)/$(VIEWS_WORK)/brenta_era.v
+	mv $(VIEWS_WORK)/brenta_era.lef $(VIEWS_WORK)/brenta_era.v $(VIEWS)/
+
+# The timing views are written from the functional constraints without the port drivers, so that no
+# model counts the clock port's driving cell into its arcs. The copies are made here, and the constraint
+# files stay as sign-off reads them.
+VIEW_TIMING_SDC = $(VIEWS_WORK)/brenta_era_func_views.sdc
+VIEW_COMMON_SDC = $(VIEWS_WORK)/brenta_era_common_views.sdc
+
+$(VIEW_TIMING_SDC): constraints/brenta_era_func.sdc constraints/brenta_era_common.sdc
+	$(call view_inputs,$^)
+	sed '/^set_driving_cell /d' constraints/brenta_era_common.sdc > $(VIEW_COMMON_SDC)
+	sed 's|^source constraints/brenta_era_common.sdc$$|source $(VIEW_COMMON_SDC)|' constraints/brenta_era_func.sdc > $@.new
+	@grep -qx 'source $(VIEW_COMMON_SDC)' $@.new || \
+	  { echo "views: constraints/brenta_era_func.sdc no longer sources brenta_era_common.sdc" >&2; exit 1; }
+	@! grep -n set_driving_cell $(VIEW_COMMON_SDC) $@.new || \
+	  { echo "views: a set_driving_cell is left in the timing view constraints" >&2; exit 1; }
+	mv $@.new $@
+
+# one router session for each corner, with only that corner's libraries
+$(VIEWS)/brenta_era_%.lib $(VIEWS)/brenta_era_%.spef: $(VIEW_DB) $(VIEW_TIMING_SDC) flow/write_timing_view.tcl
+	$(call view_inputs,$(VIEW_DB) $(VIEW_TIMING_SDC))
+	$(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/write_timing_view.tcl RUN_LOG_NAME_STEM=views_timing_$* \
+	  VIEW_CORNER=$* VIEW_DB=$(abspath $(VIEW_DB)) VIEW_SDC=$(VIEW_TIMING_SDC) \
+	  VIEW_LIB=$(CURDIR)/$(VIEWS_WORK)/brenta_era_$*.lib VIEW_SPEF=$(CURDIR)/$(VIEWS_WORK)/brenta_era_$*.spef
+	mv $(VIEWS_WORK)/brenta_era_$*.lib $(VIEWS_WORK)/brenta_era_$*.spef $(VIEWS)/
+
+# constraints of each mode as written by the router, with all three corners loaded
+$(VIEWS)/brenta_era_%.sdc: constraints/brenta_era_%.sdc constraints/brenta_era_common.sdc $(VIEW_DB) $(VIEW_SPEFS) \
+                           flow/write_mode_view.tcl
+	$(call view_inputs,$(filter-out %.tcl,$^))
+	$(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/write_mode_view.tcl RUN_LOG_NAME_STEM=views_mode_$* \
+	  VIEW_DB=$(abspath $(VIEW_DB)) VIEW_MODE_SDC=constraints/brenta_era_$*.sdc \
+	  $(foreach corner,$(VIEW_CORNERS),VIEW_SPEF_$(corner)=$(CURDIR)/$(VIEWS)/brenta_era_$(corner).spef) \
+	  VIEW_SDC=$(CURDIR)/$(VIEWS_WORK)/brenta_era_$*.sdc
+	mv $(VIEWS_WORK)/brenta_era_$*.sdc $@
+
+# The check must fail on a copy of the views with a port taken out of the TT Liberty, and on one with the SS
+# and FF Liberty files exchanged. The copies are made at test time and link to the unchanged views.
+VIEW_CASES = $(VIEWS)/test
+
+test-views: $(VIEW_FILES)
+	rm -rf $(VIEW_CASES)
+	$(PYTHON_EXE) tests/cases/views/make_cases.py $(VIEWS) $(VIEW_CASES)
+	$(CHECK_VIEWS) $(VIEWS)
+	$(CHECK_VIEWS) $(VIEW_CASES)/pin_removed | tee $(VIEW_CASES)/pin_removed.log; \
+	  test $$? -eq 1 || { echo "the view check passed a Liberty file without pcs_valid" >&2; exit 1; }
+	@grep -q 'brenta_era_TT.lib: 1 ports missing, first pcs_valid' $(VIEW_CASES)/pin_removed.log || \
+	  { echo "the view check failed $(VIEW_CASES)/pin_removed for another reason" >&2; exit 1; }
+	$(CHECK_VIEWS) $(VIEW_CASES)/corners_swapped | tee $(VIEW_CASES)/corners_swapped.log; \
+	  test $$? -eq 1 || { echo "the view check passed exchanged SS and FF Liberty files" >&2; exit 1; }
+	@grep -q 'clock-to-output is not fastest at FF and slowest at SS' $(VIEW_CASES)/corners_swapped.log || \
+	  { echo "the view check failed $(VIEW_CASES)/corners_swapped for another reason" >&2; exit 1; }
+	@echo "the view check rejects $(VIEW_CASES)/pin_removed and $(VIEW_CASES)/corners_swapped"

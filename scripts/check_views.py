@@ -1,0 +1,315 @@
+#!/usr/bin/env python3
+"""List the block's hand-off views and fail if one is missing, empty or inconsistent with the netlist."""
+
+import argparse
+import re
+import statistics
+import sys
+from pathlib import Path
+
+CORNERS = ["SS", "TT", "FF"]
+MODES = {"func": "0", "shift": "1"}
+PHYSICAL_CELLS = re.compile(r"^\s*(FILLER|DECAP|TAPCELL)\w*\s", re.MULTILINE)
+
+
+class ParseError(Exception):
+    pass
+
+
+class Group:
+    def __init__(self, kind, args):
+        self.kind = kind
+        self.args = args
+        self.attributes = {}
+        self.complex = {}
+        self.groups = []
+
+    def children(self, kind):
+        return [group for group in self.groups if group.kind == kind]
+
+
+TOKEN = re.compile(r'\s+|/\*.*?\*/|\\\n|"(?:[^"\\]|\\.)*"|[(){}:;,]|[^\s(){}:;,"]+', re.DOTALL)
+
+
+def tokens(text):
+    position = 0
+    found = []
+    while position < len(text):
+        match = TOKEN.match(text, position)
+        if not match:
+            line = text.count("\n", 0, position) + 1
+            raise ParseError(f"unreadable text at line {line}")
+        token = match.group(0)
+        position = match.end()
+        if token[0].isspace() or token.startswith("/*") or token == "\\\n":
+            continue
+        found.append(token)
+    return found
+
+
+def unquote(token):
+    return token[1:-1] if token.startswith('"') else token
+
+
+def parse_liberty(text):
+    """The top group of a Liberty file, with nested groups, simple and complex attributes."""
+    items = tokens(text)
+    position = 0
+
+    def take(expected=None):
+        nonlocal position
+        if position >= len(items):
+            raise ParseError("unexpected end of file")
+        token = items[position]
+        if expected is not None and token != expected:
+            raise ParseError(f"expected '{expected}', found '{token}'")
+        position += 1
+        return token
+
+    def peek():
+        return items[position] if position < len(items) else None
+
+    def statement(parent):
+        name = take()
+        if peek() == ":":
+            take(":")
+            value = take()
+            if peek() == ";":
+                take(";")
+            parent.attributes[name] = unquote(value)
+            return
+        take("(")
+        args = []
+        while peek() != ")":
+            token = take()
+            if token != ",":
+                args.append(unquote(token))
+        take(")")
+        if peek() == "{":
+            take("{")
+            group = Group(name, args)
+            while peek() != "}":
+                statement(group)
+            take("}")
+            parent.groups.append(group)
+        else:
+            if peek() == ";":
+                take(";")
+            parent.complex.setdefault(name, []).append(args)
+
+    root = Group("file", [])
+    while position < len(items):
+        statement(root)
+    libraries = root.children("library")
+    if len(libraries) != 1:
+        raise ParseError(f"{len(libraries)} library groups")
+    return libraries[0]
+
+
+def netlist_ports(text, top):
+    """{bit name: direction} of the top module's ports, buses expanded."""
+    match = re.search(rf"^module\s+{re.escape(top)}\s*\((.*?)\);(.*?)^endmodule", text, re.MULTILINE | re.DOTALL)
+    if not match:
+        raise ParseError(f"no module {top}")
+    ports = {}
+    declaration = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?([^;]+);", re.MULTILINE)
+    for direction, high, low, names in declaration.findall(match.group(2)):
+        for name in (part.strip() for part in names.split(",")):
+            if high:
+                step = 1 if int(low) <= int(high) else -1
+                for bit in range(int(low), int(high) + step, step):
+                    ports[f"{name}[{bit}]"] = direction
+            else:
+                ports[name] = direction
+    listed = {part.strip() for part in match.group(1).split(",")}
+    declared = {re.sub(r"\[\d+\]$", "", name) for name in ports}
+    if listed != declared:
+        raise ParseError(f"port list and declarations of {top} differ: {sorted(listed ^ declared)[:5]}")
+    return ports
+
+
+def liberty_pins(cell):
+    pins = {}
+    for group in cell.children("pin"):
+        pins[group.args[0]] = group
+    for bus in cell.children("bus"):
+        for group in bus.children("pin"):
+            pins[group.args[0]] = group
+    return pins
+
+
+def table_values(group):
+    values = []
+    for args in group.complex.get("values", []):
+        for row in args:
+            values.extend(float(value) for value in row.split(","))
+    return values
+
+
+def clock_to_output(pins):
+    """{output pin: fastest clock-to-output over its clocked arcs}, in the library's time unit."""
+    found = {}
+    for name, pin in pins.items():
+        if pin.attributes.get("direction") != "output":
+            continue
+        for timing in pin.children("timing"):
+            if timing.attributes.get("timing_type") not in ("rising_edge", "falling_edge"):
+                continue
+            for table in timing.groups:
+                if table.kind in ("cell_rise", "cell_fall"):
+                    values = table_values(table)
+                    if values:
+                        found[name] = min(found.get(name, values[0]), min(values))
+    return found
+
+
+def check_liberty(path, corner, ports, errors):
+    library = parse_liberty(path.read_text())
+    if library.args[0] != f"brenta_era_{corner}":
+        errors.append(f"{path.name}: library {library.args[0]}, expected brenta_era_{corner}")
+    cells = [cell for cell in library.children("cell") if cell.args[0] == "brenta_era"]
+    if len(cells) != 1:
+        errors.append(f"{path.name}: no cell brenta_era")
+        return {}
+    pins = liberty_pins(cells[0])
+    missing = sorted(set(ports) - set(pins))
+    extra = sorted(set(pins) - set(ports))
+    if missing:
+        errors.append(f"{path.name}: {len(missing)} ports missing, first {', '.join(missing[:5])}")
+    if extra:
+        errors.append(f"{path.name}: {len(extra)} pins that the netlist lacks, first {', '.join(extra[:5])}")
+    turned = [name for name in set(ports) & set(pins) if pins[name].attributes.get("direction") != ports[name]]
+    if turned:
+        errors.append(f"{path.name}: {len(turned)} pins with the wrong direction, first {sorted(turned)[0]}")
+    return clock_to_output(pins)
+
+
+def check_lef(path, ports, errors):
+    text = path.read_text()
+    if not re.search(r"^MACRO brenta_era\s*$", text, re.MULTILINE):
+        errors.append(f"{path.name}: no MACRO brenta_era")
+        return
+    pins = {}
+    for name, body in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1\s*$", text, re.MULTILINE | re.DOTALL):
+        use = re.search(r"USE (\w+)", body)
+        pins[name] = (use.group(1) if use else "SIGNAL", set(re.findall(r"LAYER (\w+)", body)))
+    signals = {name for name, (use, _) in pins.items() if use == "SIGNAL"}
+    if signals != set(ports):
+        errors.append(f"{path.name}: signal pins differ from the netlist's ports "
+                      f"({len(set(ports) - signals)} missing, {len(signals - set(ports))} extra)")
+    for name, use in (("VDD", "POWER"), ("VSS", "GROUND")):
+        if pins.get(name, ("", set())) != (use, {"M7"}):
+            errors.append(f"{path.name}: {name} is no {use} pin on M7 alone")
+    if not re.search(r"^  OBS\s*$", text, re.MULTILINE):
+        errors.append(f"{path.name}: no obstructions")
+
+
+def check_spef(path, errors):
+    with path.open("rb") as handle:
+        head = handle.read(4096).decode(errors="replace")
+        handle.seek(max(0, path.stat().st_size - 4096))
+        tail = handle.read().decode(errors="replace")
+    if not head.startswith("*SPEF") or '*DESIGN "brenta_era"' not in head:
+        errors.append(f"{path.name}: no SPEF header for brenta_era")
+    if not tail.rstrip().endswith("*END"):
+        errors.append(f"{path.name}: does not end with a whole net")
+
+
+def check_sdc(path, mode, errors):
+    text = path.read_text()
+    for clock in ("core_clk", "ring_clk"):
+        if not re.search(rf"^create_clock -name {clock} ", text, re.MULTILINE):
+            errors.append(f"{path.name}: no clock {clock}")
+    if not re.search(rf"^set_case_analysis {MODES[mode]} \[get_ports {{scan_en}}\]", text, re.MULTILINE):
+        errors.append(f"{path.name}: scan_en is not held at {MODES[mode]}")
+    if re.search(r"^set_driving_cell .*-library ", text, re.MULTILINE):
+        errors.append(f"{path.name}: a port driver names one corner's library")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("views", type=Path, help="folder of the views")
+    parser.add_argument("--max-clock-to-output", type=float, default=2000.0,
+                        help="largest plausible clock-to-output at any corner, in ps")
+    args = parser.parse_args()
+
+    names = ["brenta_era.gds", "brenta_era.lef", "brenta_era.v"]
+    names += [f"brenta_era_{corner}.{kind}" for kind in ("lib", "spef") for corner in CORNERS]
+    names += [f"brenta_era_{mode}.sdc" for mode in MODES]
+
+    errors = []
+    print(f"{'View':<24} {'Bytes':>12}")
+    for name in names:
+        path = args.views / name
+        size = path.stat().st_size if path.is_file() else None
+        print(f"{name:<24} {size if size is not None else 'missing':>12}")
+        if size is None:
+            errors.append(f"{name}: missing")
+        elif size == 0:
+            errors.append(f"{name}: empty")
+    present = {name for name in names if (args.views / name).is_file() and (args.views / name).stat().st_size}
+
+    ports = None
+    if "brenta_era.v" in present:
+        text = (args.views / "brenta_era.v").read_text()
+        try:
+            ports = netlist_ports(text, "brenta_era")
+        except ParseError as error:
+            errors.append(f"brenta_era.v: {error}")
+        if PHYSICAL_CELLS.search(text):
+            errors.append("brenta_era.v: holds fill, decap or tap cells")
+    if "brenta_era.gds" in present:
+        with (args.views / "brenta_era.gds").open("rb") as handle:
+            if handle.read(4) != b"\x00\x06\x00\x02":
+                errors.append("brenta_era.gds: no GDS header record")
+
+    if ports is not None:
+        print(f"netlist ports: {len(ports)} bits")
+        if "brenta_era.lef" in present:
+            check_lef(args.views / "brenta_era.lef", ports, errors)
+        by_corner = {}
+        medians = {}
+        for corner in CORNERS:
+            name = f"brenta_era_{corner}.lib"
+            if name not in present:
+                continue
+            try:
+                delays = check_liberty(args.views / name, corner, ports, errors)
+            except (ParseError, ValueError, IndexError) as error:
+                errors.append(f"{name}: cannot be read ({error})")
+                continue
+            if not delays:
+                errors.append(f"{name}: no clock-to-output arc")
+                continue
+            by_corner[corner] = delays
+            medians[corner] = statistics.median(delays.values())
+            print(f"{name}: {len(delays)} clocked outputs, clock-to-output median {medians[corner]:.1f}, "
+                  f"range {min(delays.values()):.1f} to {max(delays.values()):.1f} ps")
+            if min(delays.values()) <= 0 or max(delays.values()) > args.max_clock_to_output:
+                errors.append(f"{name}: clock-to-output outside 0 to {args.max_clock_to_output:.0f} ps")
+        if len(medians) == len(CORNERS):
+            common = set.intersection(*(set(delays) for delays in by_corner.values()))
+            unordered = [name for name in common
+                         if not by_corner["FF"][name] < by_corner["TT"][name] < by_corner["SS"][name]]
+            if unordered or not medians["FF"] < medians["TT"] < medians["SS"]:
+                errors.append(f"clock-to-output is not fastest at FF and slowest at SS on {len(unordered)} outputs "
+                              "(medians " + ", ".join(f"{corner} {medians[corner]:.1f}" for corner in CORNERS)
+                              + " ps)")
+
+    for corner in CORNERS:
+        if f"brenta_era_{corner}.spef" in present:
+            check_spef(args.views / f"brenta_era_{corner}.spef", errors)
+    for mode in MODES:
+        if f"brenta_era_{mode}.sdc" in present:
+            check_sdc(args.views / f"brenta_era_{mode}.sdc", mode, errors)
+
+    for error in errors:
+        print(f"check_views: FAIL {error}")
+    if errors:
+        return 1
+    print(f"check_views: PASS {len(names)} views in {args.views}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
