@@ -62,6 +62,9 @@ Checks in every cycle
        against the queue word by word, no data after the end of a packet,
        burst length at most BurstMax, non-final bursts a multiple of 64 bytes,
        at least ``BURST.short_words`` words between burst control words
+   * - burst length
+     - a burst of a packet that was queued whole before its channel could
+       start holds exactly BurstMax, unless it ends the packet
    * - ``pcs_data`` while stalled
      - with ``pcs_valid`` high and ``pcs_ready`` low, the next cycle holds the
        same words, except a cancel: a burst control word and its data become
@@ -119,7 +122,7 @@ Runs
 ----
 
 Each run is selected with ``+test=NAME``. Together the twelve runs simulate
-about 170,000 core cycles and take under 20 s on one core.
+about 185,000 core cycles and take about 20 s on one core.
 
 .. list-table::
    :header-rows: 1
@@ -145,10 +148,16 @@ about 170,000 core cycles and take under 20 s on one core.
      - XOFF pages on random lanes for busy channels; a burst control word
        held in the output register with ``pcs_ready`` low for 300 cycles,
        alone or with another channel, paced or not; XOFF and XON on busy
-       channels with random ``pcs_ready``
+       channels with random ``pcs_ready``; sixteen channels spread over the
+       range, each paced alone with an allowance of 64 bytes, whose 128-byte
+       burst is held and cancelled, then resent, and which are paced again
+       with an allowance of 512 bytes and given a 512-byte packet
      - ``FIGURE xoff_latency_cycles``, at most 9; ``CANCELS`` up by exactly
        one per held burst; a paced channel gets its charge back
-       (``CH_STATUS`` credit bit clear, resumes within 40 cycles of XON)
+       (``CH_STATUS`` credit bit clear, resumes within 40 cycles of XON),
+       also when the charge had made its credit negative; a channel paced
+       again starts from its allowance, so the 512-byte packet leaves within
+       200 cycles
      - R1
    * - ``cancel``
      - a 1024-byte packet with XOFF at 0 to 23 cycles after its first beat
@@ -183,16 +192,25 @@ about 170,000 core cycles and take under 20 s on one core.
      - R5, R13, case 4
    * - ``calendar``
      - calendars of 1 to 8 pages with remapped, duplicate and empty entries;
-       up to eight status words per cycle with Reset Calendar on random lanes
+       up to eight status words per cycle with Reset Calendar on random lanes;
+       with 3 pages or more, each page from page 2 on held at XOFF in turn
+       while every lane alone carries another page, placed there by a Reset
+       Calendar lane in the cycle before
      - XON bound through traffic; ``CH_STATUS`` XON bit of random channels
-       against the model
+       against the model, and of the channels that the page at XOFF names,
+       which must still read XOFF
      - R6
    * - ``bursts``
      - BurstMax 1 to 4 rows with BurstShort 4 to 64 words, and BurstShort
        values 2 and 100, which act as 4 and 64; packets of 1 to
        64 bytes, 1 to 64 bytes beyond one and two rows, and up to 600 bytes;
-       single packets into an idle block
-     - BurstShort spacing, BurstMax, EOP closure without further traffic
+       single packets into an idle block; six rounds of one packet of
+       ``guarantee + 3`` rows on every channel, queued at XOFF and sent at
+       XON, with BurstMax 2 to 4 rows, so that the rows of the pool come
+       at many positions within a burst
+     - BurstShort spacing, BurstMax, EOP closure without further traffic;
+       the bursts of the packets queued whole hold exactly BurstMax unless
+       they end the packet
      - R7
    * - ``resets``
      - core reset alone in traffic with a ring write in flight, a request in
@@ -296,6 +314,11 @@ configuration cannot reach them:
 * the exact value of ``CANCELS`` beside a held burst, since cancelled bursts
   that never reached the output register cannot be seen;
 * the credit bit of ``CH_STATUS`` for unpaced channels after traffic.
+
+The release of a paced channel is timed only for the slow channels of the
+``pacing`` run, within two ticks before and three ticks plus 40 cycles after
+the tick at which the credit is back, so a release that comes a few cycles
+later than it could is not seen.
 
 The interface gives no latency for ``ing_afull``, for the release of rows or
 for stopping picks after a register write. The testbench allows 8 cycles, 16

@@ -550,10 +550,15 @@ package era_model_pkg;
     longint bursts;
     int longest;
 
+    // channels whose packets were queued whole before they could start
+    bit whole [MAX_CHANNELS];
+    int whole_bursts;
+
     function new(era_queues queues);
       this.queues = queues;
       payload_bytes = 0;
       bursts = 0;
+      whole_bursts = 0;
       for (int c = 0; c < all_channels; c++) begin
         channel_bytes[c] = 0;
         channel_charged[c] = 0;
@@ -570,6 +575,9 @@ package era_model_pkg;
       burst_idle_cycles = 0;
       seen_burst = 0;
       words_since = 0;
+      for (int c = 0; c < all_channels; c++) begin
+        whole[c] = 0;
+      end
     endfunction
 
     function void close_burst(logic [3:0] format);
@@ -587,6 +595,15 @@ package era_model_pkg;
       end
       if (!burst_ended && burst_words % 8 != 0) begin
         fail($sformatf("burst of channel %0d ends inside a packet after %0d words", burst_channel, burst_words));
+      end
+
+      // with the rest of the packet queued, only BurstMax or the end of the packet ends a burst
+      if (whole[burst_channel]) begin
+        whole_bursts++;
+        if (!burst_ended && burst_words != max_words) begin
+          fail($sformatf("burst of channel %0d ends after %0d words with the rest of its packet queued",
+                         burst_channel, burst_words));
+        end
       end
       burst_open = 0;
     endfunction

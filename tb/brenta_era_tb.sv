@@ -1358,6 +1358,16 @@ module brenta_era_tb;
     fc_queue.push_back(item);
   endfunction
 
+  // lanes that carry the pages of fc_target in turn
+  function automatic void fc_lanes(logic [7:0] valid, logic [7:0] cal_reset, longint at);
+    fc_item_t item;
+    item.status = fc_target;
+    item.valid = valid;
+    item.cal_reset = cal_reset;
+    item.at = at;
+    fc_queue.push_back(item);
+  endfunction
+
   // every page of the calendar in one cycle
   function automatic void fc_all_pages(logic [127:0] status, longint at);
     fc_item_t item;
@@ -1592,6 +1602,49 @@ module brenta_era_tb;
     end
     ready_percent = 100;
     drain();
+    quiet();
+
+    // sixteen channels spread over the range, each paced alone; the refund of
+    // a held burst that left the credit negative ends the wait, and a channel
+    // paced again starts from its allowance, not from the credit it had
+    for (int k = 0; k < 16; k++) begin
+      c = spread(4 * k);
+      pace(c, 16'h0100, 64);
+      ready_low_until = FAR;
+      push_packet(c, 128, cycle + 1);
+      for (int wait_cycles = 0; wait_cycles < 60 && !register_holds_burst(c); wait_cycles++) begin
+        step();
+      end
+      if (!register_holds_burst(c)) begin
+        fail($sformatf("no burst of channel %0d reached the output register", c));
+      end
+      set_xon(c, 0);
+      run(40);
+      check_status(c, 0);
+      ready_low_until = 0;
+      watch_channel = c;
+      watch_seen = -1;
+      set_xon(c, 1);
+      start = cycle;
+      drain();
+      if (watch_seen < 0 || watch_seen > start + 40) begin
+        fail($sformatf("paced channel %0d resumes %0d cycles after XON", c, watch_seen - start));
+      end
+      watch_channel = -1;
+      unpace(c);
+      pace(c, 16'h0100, 512);
+      push_packet(c, 512, cycle + 1);
+      start = cycle;
+      while ((directed.size() != 0 || !queues.empty(c)) && cycle < start + 200) begin
+        step();
+      end
+      if (!queues.empty(c)) begin
+        fail($sformatf("channel %0d paced again with an allowance of 512 bytes holds back a 512-byte packet", c));
+      end
+      drain();
+      unpace(c);
+    end
+
     reg_read(ADDR_CANCELS, count_after);
     if (count_after < cancels_seen) begin
       fail($sformatf("CANCELS reads %0d with %0d cancels seen in the output register", count_after, cancels_seen));
@@ -2000,6 +2053,49 @@ module brenta_era_tb;
         c = $urandom_range(channel_count - 1);
         check_status(c);
       end
+
+      // one page at XOFF while each lane alone carries another page, placed
+      // there by a Reset Calendar lane in the cycle before; a lane writes its
+      // own page only, so the channels of the victim page stay at XOFF
+      if (pages < 3) begin
+        continue;
+      end
+      for (int p = 0; p < pages; p++) begin
+        bit named;
+        named = 0;
+        for (int e = 16 * p; e < 16 * p + 16; e++) begin
+          named |= !registers.cal_entry[e][6];
+        end
+        if (!named) begin
+          reg_write(ADDR_CAL_ENTRY + 16'(16 * p + $urandom_range(15)), $urandom_range(channel_count - 1));
+        end
+      end
+      for (int victim = 2; victim < pages; victim++) begin
+        int checked;
+        longint at;
+        for (int e = 0; e < entry_count; e++) begin
+          fc_target[e] = e / 16 != victim;
+        end
+        fc_all_pages(fc_target, cycle + 1);
+        run(12);
+        at = cycle + 1;
+        for (int lane = 0; lane < slot_count; lane++) begin
+          fc_lanes(8'((1 << $urandom_range(1, victim - 1)) - 1), 8'h01, at);
+          fc_lanes(8'(1 << lane), 8'($urandom) & ~8'(1 << lane), at + 1);
+          at += 3;
+        end
+        while (fc_queue.size() != 0) begin
+          step();
+        end
+        run(12);
+        checked = 0;
+        for (int e = 16 * victim; e < 16 * victim + 16 && checked < 2; e++) begin
+          if (!registers.cal_entry[e][6] && registers.cal_entry[e][5:0] < channel_count) begin
+            check_status(registers.cal_entry[e][5:0]);
+            checked++;
+          end
+        end
+      end
     end
     fc_target = '1;
     fc_all_pages(fc_target, cycle + 1);
@@ -2011,6 +2107,8 @@ module brenta_era_tb;
   task automatic test_bursts();
     int settings [11][2] = '{'{1, 4}, '{1, 16}, '{2, 8}, '{2, 32}, '{3, 24}, '{3, 48}, '{4, 64}, '{4, 4}, '{2, 16},
                              '{2, 100}, '{1, 2}};
+    int whole_rows [6] = '{4, 3, 2, 4, 3, 4};
+    int rows;
     int c;
     foreach (settings[i]) begin
       drain();
@@ -2034,6 +2132,38 @@ module brenta_era_tb;
         wait_idle(8);
       end
     end
+
+    // packets queued whole at XOFF, so that the pool is used over and over at
+    // every position within a burst; each stays within its guarantee
+    drain();
+    rows = registers.guarantee() + 3;
+    foreach (whole_rows[i]) begin
+      reg_write(ADDR_BURST, 32'(8 << 8 | whole_rows[i]));
+      fc_target = '0;
+      fc_all_pages(fc_target, cycle + 1);
+      run(12);
+      for (int k = 0; k < channel_count; k++) begin
+        push_packet(k, $urandom_range(128 * rows - 127, 128 * rows), cycle + 1);
+      end
+      while (directed.size() != 0) begin
+        step();
+      end
+      run(12);
+      for (int k = 0; k < channel_count; k++) begin
+        stream.whole[k] = 1;
+      end
+      fc_target = '1;
+      fc_all_pages(fc_target, cycle + 1);
+      drain();
+      for (int k = 0; k < channel_count; k++) begin
+        stream.whole[k] = 0;
+      end
+    end
+    note($sformatf("%0d bursts of packets queued whole", stream.whole_bursts));
+    if (stream.whole_bursts < channel_count * $size(whole_rows)) begin
+      fail("packets queued whole were not sent");
+    end
+    reg_write(ADDR_BURST, 32'h0000_0802);
   endtask
 
   // resets: core alone and ring alone, in traffic, with an access in flight
