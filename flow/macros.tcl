@@ -120,13 +120,14 @@ foreach index {0 1} {
 set meta [lindex $meta 0]
 
 # row geometry
-# Each macro takes a whole number of sites, so back-to-back pairs are left
-# up to one site apart (20 nm for the data macros) to keep every origin on
-# the site grid.
+# Back-to-back macros abut exactly. Rounding each slot up to whole sites
+# left gaps of 10 to 20 nm between their obstructions, narrower than the
+# router's spacing rule, so only the row start and the channels stay on the
+# site grid.
 set data_master [[dict get $data 0] getMaster]
 set data_height [$data_master getHeight]
-set data_slot [snap_up [$data_master getWidth] $site_width]
-set narrow_slot [snap_up [[$meta getMaster] getWidth] $site_width]
+set data_slot [$data_master getWidth]
+set narrow_slot [[$meta getMaster] getWidth]
 set channel [snap_up [expr {round(12.0 * $dbu)}] $site_width]
 set pair_width [expr {2 * $data_slot + $channel}]
 set row_extent [expr {4 * $pair_width - $data_slot + [$data_master getWidth]}]

@@ -202,7 +202,7 @@ if {[dict size $data] != 16 || [llength $meta] != 1 || [dict size $wheel] != 2} 
           lappend faults "channel after data [expr {$first + $column}] is [microns $gap] um"
         }
         lappend channels [list [$box xMax] [$box yMin] [$next xMin] [$box yMax]]
-      } elseif {$gap < 0 || $gap >= $site_width} {
+      } elseif {$gap != 0} {
         lappend faults "pairs at data [expr {$first + $column}] are [microns $gap] um apart"
       }
     }
