@@ -240,12 +240,21 @@ power-sources:
 # failure fails the target (SIGNOFF_ARGS="-j 4" keeps a large layout within memory)
 SIGNOFF_ARGS ?=
 
+# the whole sign-off run, then the project's own checks of the final layout; each runs whatever
+# failed before it, and the last line counts them
+SIGNOFF_OWN_CHECKS = check-gds-layers power-sources final-floorplan scan-shift test-scan-shift four-state \
+                     four-state-netlist views test-views
+
 signoff: $(STAMPS)/finish.done
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory check-gds-layers || status=1; \
-	$(MAKE) --no-print-directory power-sources || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=final || status=1; \
+	passed=0; failed=0; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); status=1; echo "FAIL $$check"; fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
 	exit $$status
 
 # slack at both corners, cells and utilization of the repaired placement as
@@ -278,4 +287,6 @@ clean:
 
 include tools/eqcheck.mk
 include flow/checks.mk
+include flow/scan_checks.mk
+include flow/views.mk
 include model/model.mk

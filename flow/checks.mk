@@ -1,10 +1,10 @@
 SIGNOFF_CONFIG = signoff/brenta_era.toml
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 PLACED_DB = $(RESULTS)/3_3_place_gp.odb
 PLACED_DEF = $(RESULTS)/3_3_place_gp.def
 CI_DIR = build/ci
 
-.PHONY: function placed-def early check-floorplan test-check-floorplan ci
+.PHONY: function placed-def early check-floorplan final-floorplan test-check-floorplan ci
 
 # bench and sources, through sign-off
 function:
@@ -27,6 +27,13 @@ check-floorplan: $(PLACED_DEF)
 	  FLOORPLAN_CHECK_DESIGN=$(CURDIR)/$(PLACED_DEF) FLOORPLAN_CHECK_CONFIG=$(CURDIR)/flow/config.mk \
 	  FLOORPLAN_CHECK_CHAINS=$(CURDIR)/$(FLOW_WORK)/scan_chains.txt
 
+# the same targets on the final layout: utilization, macros, pins, layers, SLVT share and chains
+final-floorplan:
+	@test -f $(FINAL_DEF) || { echo "final-floorplan: no final DEF, run make finish" >&2; exit 1; }
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=6_check_floorplan \
+	  FLOORPLAN_CHECK_DESIGN=$(CURDIR)/$(FINAL_DEF) FLOORPLAN_CHECK_CONFIG=$(CURDIR)/flow/config.mk \
+	  FLOORPLAN_CHECK_CHAINS=$(CURDIR)/$(FLOW_WORK)/scan_chains.txt
+
 # the same check must fail on a macro turned R180 and a pin on the south edge
 test-check-floorplan: $(STAMPS)/platform.done
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=test_check_floorplan \
@@ -37,7 +44,8 @@ test-check-floorplan: $(STAMPS)/platform.done
 	@echo "the floorplan check rejects tests/cases/floorplan/macro_r180_pin_south.def"
 
 # everything CI runs, each step counted; the last line is the count
-CI_STEPS = function test-stack gpl test-check-place eqcheck early check-floorplan test-check-floorplan
+CI_STEPS = function four-state test-four-state test-stack test-check-gds-layers gpl test-check-place eqcheck early \
+           check-floorplan test-check-floorplan
 
 ci:
 	@mkdir -p $(CI_DIR)
