@@ -14,7 +14,8 @@ by ``make report-place`` with ideal clocks. Clock tree rows are the repair
 hook's report on propagated clocks and estimated wires, and global and
 detailed routing rows the global-route report after its repair. The sign-off
 rows are the sign-off command's, on extracted parasitics: timing-1 on
-route-2 with the timing checks alone, signoff-1 on route-3 with all of them.
+route-2 with the timing checks alone, signoff-1 on route-3 and signoff-2 on
+route-4 with all of them.
 Their DRC column gives the markers that the sign-off routing check counts.
 Setup is taken at the slow corner (SS) and hold at the fast corner (FF), in
 the functional mode. TNS is the sum over failing endpoints. Overflow is that of global
@@ -52,6 +53,10 @@ cells and macros over the core, as the floorplan check does.
    signoff-1  2026-12-21  611ca7a,          48        sign-off    +87.5     0         +7.3      n/a       0      17,483      49.7%        0.6%
                           de017f516b8b
    place-4    2026-12-21  a6e4c29           48        placement   +82.0     0         +0.4      n/a       n/a    16,401      47.8%        0.3%
+   route-4    2026-12-21  c1caf5a,          48        finish      +38.6     0         +10.0     2         0      17,632      50.2%        0.4%
+                          a4bff1368e22
+   signoff-2  2026-12-21  c1caf5a,          48        sign-off    +68.6     0         +4.8      n/a       0      17,632      50.2%        0.4%
+                          a4bff1368e22
    =========  ==========  ================  ========  ==========  ========  ========  ========  ========  =====  ==========  ===========  ======
 
 Records:
@@ -65,6 +70,13 @@ Records:
   flavour
 * :doc:`route-2`: the first layout through the GDS
 * :doc:`place-4`: the landing RTL placed, the placed timing bar met
+* :doc:`route-4`: back-to-back macros abutting, no router violation
+* :doc:`signoff-2`: the whole sign-off of route-4, every check passing on
+  its items
+
+``signoff.csv`` is written by the sign-off command (``signoff run
+--record``) from the last whole run, and its ``record`` check compares each
+later run's main figures with it.
 
 place-3 repeats place-2 on newer pacer and queues RTL with no change to the
 flow. Its worst setup path runs from ``pcs_ready`` into the packer's
