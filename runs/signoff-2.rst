@@ -6,6 +6,13 @@ by ``make signoff CHANNELS=48 NUM_CORES=4 SIGNOFF_ARGS="-j 4 --record"``.
 The sign-off command took 8,586 s and the project's own checks after it
 about eight minutes. The run wrote ``runs/signoff.csv``.
 
+.. image:: ../doc/layout.png
+   :width: 480
+
+The picture is the final layout of route-4, drawn by ``make finish`` from
+its DEF: the two macro rows against the north and south edges, with the
+metadata macro and the wheel banks at their west ends.
+
 Verdict
 -------
 
