@@ -14,8 +14,8 @@ by ``make report-place`` with ideal clocks. Clock tree rows are the repair
 hook's report on propagated clocks and estimated wires, and global and
 detailed routing rows the global-route report after its repair. The sign-off
 rows are the sign-off command's, on extracted parasitics: timing-1 on
-route-2 with the timing checks alone, signoff-1 on route-3 and signoff-2 on
-route-4 with all of them.
+route-2 with the timing checks alone, signoff-1 on route-3 and signoff-2 and
+signoff-3 on route-4 with all of them.
 Their DRC column gives the markers that the sign-off routing check counts.
 Setup is taken at the slow corner (SS) and hold at the fast corner (FF), in
 the functional mode. TNS is the sum over failing endpoints. Overflow is that of global
@@ -57,6 +57,8 @@ cells and macros over the core, as the floorplan check does.
                           a4bff1368e22
    signoff-2  2026-12-21  c1caf5a,          48        sign-off    +68.6     0         +4.8      n/a       0      17,632      50.2%        0.4%
                           a4bff1368e22
+   signoff-3  2026-12-21  c1caf5a,          48        sign-off    +68.6     0         +4.8      n/a       0      17,632      50.2%        0.4%
+                          a4bff1368e22
    =========  ==========  ================  ========  ==========  ========  ========  ========  ========  =====  ==========  ===========  ======
 
 Records:
@@ -73,6 +75,7 @@ Records:
 * :doc:`route-4`: back-to-back macros abutting, no router violation
 * :doc:`signoff-2`: the whole sign-off of route-4, every check passing on
   its items
+* :doc:`signoff-3`: the same with the pending list empty, ``SIGNOFF PASS``
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
 --record``) from the last whole run, and its ``record`` check compares each
