@@ -44,11 +44,10 @@ export SYNTH_NETLIST_FILES = $(DESIGN_DIR)/../build/synth/brenta_era.v
 export SDC_FILE = $(DESIGN_DIR)/../constraints/brenta_era_flow.sdc
 
 # floorplan
-# The core is sized from the netlist before the scan swap. SDFHx1 is 1.35 um
-# wide against 1.08 for DFFHQNx1, and with taps, port buffers and repair the
-# placed cell area comes out about 9% larger, so 44 here places at 48%.
-export CORE_UTILIZATION = 44
-export CORE_ASPECT_RATIO = 0.625
+# The outline is fixed for integration (floorplan notes, Outline). The core is 5,724 sites by 715 rows,
+# 1.6:1, with the 1 um margin snapped to the site and row grid.
+export DIE_AREA = 0 0 311.146 195.216
+export CORE_AREA = 1.026 1.080 310.122 194.130
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
 export IO_CONSTRAINTS = $(DESIGN_DIR)/pins.tcl
 export IO_PLACER_H = M4 M6

@@ -116,6 +116,37 @@ set aspect [expr {double($core_width) / $core_height}]
 report aspect [expr {abs($aspect / 1.6 - 1.0) <= 0.02}] \
   [format "core %s x %s um, %.3f:1 west to east (target 1.6 within 2%%)" [microns $core_width] [microns $core_height] $aspect]
 
+# outline
+# The die and core boxes are fixed in the flow settings, so that every run and both copies in the NPU
+# share one outline.
+if {[catch {
+  set channel [open $config_file r]
+  set config_text [read $channel]
+  close $channel
+} message]} {
+  report outline 0 "$config_file: $message"
+  set config_text ""
+}
+set faults {}
+foreach {name box} [list DIE_AREA $die CORE_AREA $core] {
+  set wanted [make_variable $config_text $name]
+  set built [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+  if {[llength $wanted] != 4} {
+    lappend faults "$name is not set to four numbers in $config_file"
+    continue
+  }
+  foreach want $wanted have $built {
+    if {![string is double -strict $want] || abs($want - $have) > 0.001} {
+      lappend faults "$name is $built, settings give $wanted"
+      break
+    }
+  }
+}
+set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+report outline [expr {$faults eq {}}] [expr {$faults eq {} ? \
+  [format "die %s x %s um (%.1f um2), core and die as set" [microns [$die dx]] [microns [$die dy]] $die_area] : \
+  [join $faults "; "]}]
+
 # macros
 set data [dict create]
 set wheel [dict create]
