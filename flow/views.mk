@@ -13,7 +13,7 @@ VIEW_FILES = $(VIEWS)/brenta_era.gds $(VIEWS)/brenta_era.lef $(VIEWS)/brenta_era
 # Each router session takes NUM_CORES threads, so 'make -j 3 views NUM_CORES=1' writes the three
 # corners side by side on three threads.
 VIEW_RUN = $(ORFS) run LOG_DIR=$(CURDIR)/$(VIEWS)/logs
-CHECK_VIEWS = $(PYTHON_EXE) scripts/check_views.py
+CHECK_VIEWS = $(PYTHON_EXE) scripts/check_views.py --def $(VIEW_SOURCE)/6_final.def
 
 define view_inputs
 	@for file in $(1); do test -s "$$file" || { echo "views: missing input $$file" >&2; exit 1; }; done
@@ -75,8 +75,9 @@ $(VIEWS)/brenta_era_%.sdc: constraints/brenta_era_%.sdc constraints/brenta_era_c
 	  VIEW_SDC=$(CURDIR)/$(VIEWS_WORK)/brenta_era_$*.sdc
 	mv $(VIEWS_WORK)/brenta_era_$*.sdc $@
 
-# The check must fail on a copy of the views with a port taken out of the TT Liberty, and on one with the SS
-# and FF Liberty files exchanged. The copies are made at test time and link to the unchanged views.
+# The check must fail on a copy of the views with a port taken out of the TT Liberty, on one with the SS
+# and FF Liberty files exchanged, on one with an M8 obstruction in the LEF and on one with a pin moved to
+# another layer in the LEF. The copies are made at test time and link to the unchanged views.
 VIEW_CASES = $(VIEWS)/test
 
 test-views: $(VIEW_FILES)
@@ -91,4 +92,65 @@ test-views: $(VIEW_FILES)
 	  test $$? -eq 1 || { echo "the view check passed exchanged SS and FF Liberty files" >&2; exit 1; }
 	@grep -q 'clock-to-output is not fastest at FF and slowest at SS' $(VIEW_CASES)/corners_swapped.log || \
 	  { echo "the view check failed $(VIEW_CASES)/corners_swapped for another reason" >&2; exit 1; }
-	@echo "the view check rejects $(VIEW_CASES)/pin_removed and $(VIEW_CASES)/corners_swapped"
+	$(CHECK_VIEWS) $(VIEW_CASES)/lef_m8 | tee $(VIEW_CASES)/lef_m8.log; \
+	  test $$? -eq 1 || { echo "the view check passed a LEF with an M8 obstruction" >&2; exit 1; }
+	@grep -q 'brenta_era.lef: shapes on M8, which the reduced stack lacks' $(VIEW_CASES)/lef_m8.log || \
+	  { echo "the view check failed $(VIEW_CASES)/lef_m8 for another reason" >&2; exit 1; }
+	$(CHECK_VIEWS) $(VIEW_CASES)/lef_pin_moved | tee $(VIEW_CASES)/lef_pin_moved.log; \
+	  test $$? -eq 1 || { echo "the view check passed a LEF with ing_valid on M6" >&2; exit 1; }
+	@grep -q 'brenta_era.lef: 1 pins differ from the final DEF, first ing_valid' $(VIEW_CASES)/lef_pin_moved.log || \
+	  { echo "the view check failed $(VIEW_CASES)/lef_pin_moved for another reason" >&2; exit 1; }
+	@echo "the view check rejects every case in $(VIEW_CASES)"
+
+# Timing views against the block's own timing, at SS and FF, on the same layout, parasitics and
+# constraints. Each corner's session measures setup and hold at the sampled inputs and clock-to-output
+# at the sampled outputs, and the script reads the same arcs from the Liberty file.
+VIEW_COMPARE_CORNERS = SS FF
+VIEW_COMPARE_INPUTS = core_clk:ing_valid core_clk:ing_data[0] core_clk:ing_data[300] core_clk:ing_data[511] \
+  core_clk:ing_channel[3] core_clk:ing_sop core_clk:ing_eop core_clk:ing_empty[5] core_clk:ing_error \
+  core_clk:pcs_ready core_clk:fc_valid[0] core_clk:fc_valid[7] core_clk:fc_status[0] core_clk:fc_status[127] \
+  core_clk:fc_cal_reset[4] core_clk:scan_in[1] core_clk:scan_in[40] ring_clk:ring_in_valid \
+  ring_clk:ring_in_data[0] ring_clk:ring_in_data[63] ring_clk:ring_node_id[2] ring_clk:scan_in[0]
+VIEW_COMPARE_OUTPUTS = core_clk:ing_ready core_clk:ing_afull[0] core_clk:ing_afull[47] core_clk:pcs_valid \
+  core_clk:pcs_data[0] core_clk:pcs_data[255] core_clk:pcs_data[511] core_clk:pcs_ctrl[0] core_clk:pcs_ctrl[7] \
+  core_clk:scan_out[1] core_clk:scan_out[63] ring_clk:ring_out_valid ring_clk:ring_out_data[0] \
+  ring_clk:ring_out_data[63] ring_clk:scan_out[0]
+
+# 11.52 fF is a load index of every clock-to-output table, so no interpolation enters the comparison.
+VIEW_COMPARE_LOAD = 11.52
+VIEW_COMPARE_TOLERANCE = 2
+VIEW_COMPARE = $(PYTHON_EXE) scripts/compare_timing_view.py --inputs "$(VIEW_COMPARE_INPUTS)" \
+  --outputs "$(VIEW_COMPARE_OUTPUTS)" --tolerance $(VIEW_COMPARE_TOLERANCE) --early-derate 0.95 --late-derate 1.05
+
+.PHONY: compare-views test-compare-views
+
+$(VIEWS)/compare/block_%.txt: $(VIEW_DB) $(VIEW_TIMING_SDC) $(VIEWS)/brenta_era_%.spef flow/compare_timing_view.tcl
+	$(call view_inputs,$(VIEW_DB) $(VIEW_TIMING_SDC) $(VIEWS)/brenta_era_$*.spef)
+	@mkdir -p $(dir $@)
+	$(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/compare_timing_view.tcl RUN_LOG_NAME_STEM=views_compare_$* \
+	  VIEW_CORNER=$* VIEW_DB=$(abspath $(VIEW_DB)) VIEW_SDC=$(VIEW_TIMING_SDC) \
+	  VIEW_SPEF=$(CURDIR)/$(VIEWS)/brenta_era_$*.spef COMPARE_INPUTS="$(VIEW_COMPARE_INPUTS)" \
+	  COMPARE_OUTPUTS="$(VIEW_COMPARE_OUTPUTS)" COMPARE_LOAD=$(VIEW_COMPARE_LOAD) COMPARE_FILE=$(CURDIR)/$@.new
+	mv $@.new $@
+
+compare-views: $(foreach corner,$(VIEW_COMPARE_CORNERS),$(VIEWS)/compare/block_$(corner).txt)
+	@status=0; for corner in $(VIEW_COMPARE_CORNERS); do \
+	  $(VIEW_COMPARE) --lib $(VIEWS)/brenta_era_$$corner.lib --measured $(VIEWS)/compare/block_$$corner.txt \
+	    > $(VIEWS)/compare/$$corner.rpt || status=1; \
+	  grep -E '^(worst|compare_timing_view: (PASS|FAIL [0-9]+ arcs|FAIL cannot))' $(VIEWS)/compare/$$corner.rpt; \
+	done; exit $$status
+
+# The SS Liberty file of the corners_swapped case, which is the FF one, held against the block's SS timing
+# must fail on its setup and hold arcs.
+COMPARE_CASES = $(VIEWS)/test_compare
+
+test-compare-views: $(VIEWS)/compare/block_SS.txt $(VIEW_FILES)
+	rm -rf $(COMPARE_CASES)
+	$(PYTHON_EXE) tests/cases/views/make_cases.py $(VIEWS) $(COMPARE_CASES)
+	$(VIEW_COMPARE) --lib $(COMPARE_CASES)/corners_swapped/brenta_era_SS.lib --measured $(VIEWS)/compare/block_SS.txt \
+	  > $(COMPARE_CASES)/corners_swapped.rpt; \
+	  test $$? -eq 1 || { echo "the timing view comparison passed the FF view against SS timing" >&2; exit 1; }
+	@grep -q '^compare_timing_view: FAIL setup ' $(COMPARE_CASES)/corners_swapped.rpt && \
+	  grep -q '^compare_timing_view: FAIL hold ' $(COMPARE_CASES)/corners_swapped.rpt || \
+	  { echo "the timing view comparison failed the FF view against SS timing for another reason" >&2; exit 1; }
+	@echo "the timing view comparison rejects $(COMPARE_CASES)/corners_swapped/brenta_era_SS.lib"

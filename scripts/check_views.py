@@ -8,6 +8,15 @@ import sys
 from pathlib import Path
 
 CORNERS = ["SS", "TT", "FF"]
+ROUTING_LAYERS = [f"M{level}" for level in range(1, 8)]
+ABOVE_STACK = re.compile(r"^(M([89]|\d\d)|V([7-9]|\d\d)|Pad)$")
+
+# pin plan of the floorplan: edge and layers of each port group
+EDGE_PLAN = [
+    (re.compile(r"^ing_"), "west", {"M4", "M6"}),
+    (re.compile(r"^(pcs_|fc_)"), "east", {"M4", "M6"}),
+    (re.compile(r"^(ring_|scan_|core_clk$|core_rst_n$)"), "north", {"M5"}),
+]
 MODES = {"func": "0", "shift": "1"}
 PHYSICAL_CELLS = re.compile(r"^\s*(FILLER|DECAP|TAPCELL)\w*\s", re.MULTILINE)
 
@@ -184,15 +193,79 @@ def check_liberty(path, corner, ports, errors):
     return clock_to_output(pins)
 
 
-def check_lef(path, ports, errors):
+def lef_shapes(body):
+    """[(layer, (x1, y1, x2, y2))] of a PORT or OBS body, in microns."""
+    shapes = []
+    layer = None
+    for line in body.splitlines():
+        words = line.replace(";", " ").split()
+        if words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif words[:1] == ["RECT"]:
+            if layer is None:
+                raise ParseError(f"RECT before any LAYER: {line.strip()}")
+            shapes.append((layer, tuple(round(float(value), 3) for value in words[1:5])))
+    return shapes
+
+
+def def_pins(path):
+    """{pin: {(layer, rect)}} of the signal pins in the PINS section of a DEF file, in microns."""
+    pins = {}
+    units = None
+    section = False
+    name = layers = None
+    with path.open() as handle:
+        for line in handle:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(words[3])
+            elif words[:1] == ["PINS"]:
+                section = True
+            elif words[:2] == ["END", "PINS"]:
+                break
+            elif section and words[:1] == ["-"]:
+                name = words[1].replace("\\", "") if "USE SIGNAL" in line else None
+                layers = []
+            elif section and name and words[:2] == ["+", "LAYER"]:
+                numbers = [float(word) for word in words if re.fullmatch(r"-?\d+(\.\d+)?", word)]
+                layers.append((words[2], numbers[:4]))
+            elif section and name and words[:1] == ["+"] and words[1] in ("FIXED", "PLACED", "COVER"):
+                x, y, orientation = float(words[3]), float(words[4]), words[6]
+                if orientation != "N":
+                    raise ParseError(f"{path.name}: pin {name} has orientation {orientation}, which is not handled")
+                pins[name] = {(layer, tuple(round(value / units, 3) for value in
+                                            (x + x1, y + y1, x + x2, y + y2)))
+                              for layer, (x1, y1, x2, y2) in layers}
+                name = None
+    if units is None or not section:
+        raise ParseError(f"{path.name}: no units or no PINS section")
+    return pins
+
+
+def pin_edge(rect, width, height):
+    x1, y1, x2, y2 = rect
+    for edge, on_edge in (("west", x1 == 0), ("east", x2 == width), ("north", y2 == height), ("south", y1 == 0)):
+        if on_edge:
+            return edge
+    return "inside"
+
+
+def check_lef(path, ports, errors, placed=None):
     text = path.read_text()
     if not re.search(r"^MACRO brenta_era\s*$", text, re.MULTILINE):
         errors.append(f"{path.name}: no MACRO brenta_era")
         return
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, re.MULTILINE)
+    if not size:
+        errors.append(f"{path.name}: no SIZE")
+        return
+    width, height = round(float(size.group(1)), 3), round(float(size.group(2)), 3)
     pins = {}
+    shapes = {}
     for name, body in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1\s*$", text, re.MULTILINE | re.DOTALL):
         use = re.search(r"USE (\w+)", body)
         pins[name] = (use.group(1) if use else "SIGNAL", set(re.findall(r"LAYER (\w+)", body)))
+        shapes[name] = set(lef_shapes(body))
     signals = {name for name, (use, _) in pins.items() if use == "SIGNAL"}
     if signals != set(ports):
         errors.append(f"{path.name}: signal pins differ from the netlist's ports "
@@ -200,8 +273,47 @@ def check_lef(path, ports, errors):
     for name, use in (("VDD", "POWER"), ("VSS", "GROUND")):
         if pins.get(name, ("", set())) != (use, {"M7"}):
             errors.append(f"{path.name}: {name} is no {use} pin on M7 alone")
-    if not re.search(r"^  OBS\s*$", text, re.MULTILINE):
+
+    # pins by edge and layer, against the floorplan's plan
+    table = {}
+    off_plan = []
+    for name in sorted(signals):
+        for layer, rect in shapes[name]:
+            edge = pin_edge(rect, width, height)
+            table[(edge, layer)] = table.get((edge, layer), 0) + 1
+            plan = next(((want, layers) for pattern, want, layers in EDGE_PLAN if pattern.search(name)), None)
+            if plan is None or edge != plan[0] or layer not in plan[1]:
+                off_plan.append(f"{name} on {edge} {layer}")
+    print(f"{path.name}: {width} x {height} um, signal pins by edge and layer: "
+          + ", ".join(f"{edge} {layer} {count}" for (edge, layer), count in sorted(table.items())))
+    if off_plan:
+        errors.append(f"{path.name}: {len(off_plan)} pins off the floorplan's pin plan, first {off_plan[0]}")
+
+    # pins as placed in the final layout
+    if placed is not None:
+        moved = sorted(name for name in signals if shapes[name] != placed.get(name))
+        if moved:
+            errors.append(f"{path.name}: {len(moved)} pins differ from the final DEF, first {moved[0]} "
+                          f"(LEF {sorted(shapes[moved[0]])}, DEF {sorted(placed.get(moved[0], []))})")
+        else:
+            print(f"{path.name}: all {len(signals)} signal pins match the final DEF in layer and shape")
+
+    # obstructions over the whole block on M1 to M7, and nothing above the stack
+    obstruction = re.search(r"^  OBS\s*$(.*?)^  END\s*$", text, re.MULTILINE | re.DOTALL)
+    if not obstruction:
         errors.append(f"{path.name}: no obstructions")
+        blocked = {}
+    else:
+        blocked = {}
+        for layer, rect in lef_shapes(obstruction.group(1)):
+            blocked.setdefault(layer, set()).add(rect)
+    whole = (0.0, 0.0, width, height)
+    open_layers = [layer for layer in ROUTING_LAYERS if whole not in blocked.get(layer, set())]
+    if open_layers:
+        errors.append(f"{path.name}: no obstruction over the whole block on {', '.join(open_layers)}")
+    above = sorted({layer for layer in re.findall(r"LAYER (\w+)", text) if ABOVE_STACK.match(layer)})
+    if above:
+        errors.append(f"{path.name}: shapes on {', '.join(above)}, which the reduced stack lacks")
 
 
 def check_spef(path, errors):
@@ -229,6 +341,8 @@ def check_sdc(path, mode, errors):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("views", type=Path, help="folder of the views")
+    parser.add_argument("--def", dest="def_file", type=Path,
+                        help="final DEF, whose pins the abstract LEF must match")
     parser.add_argument("--max-clock-to-output", type=float, default=2000.0,
                         help="largest plausible clock-to-output at any corner, in ps")
     args = parser.parse_args()
@@ -266,7 +380,16 @@ def main():
     if ports is not None:
         print(f"netlist ports: {len(ports)} bits")
         if "brenta_era.lef" in present:
-            check_lef(args.views / "brenta_era.lef", ports, errors)
+            placed = None
+            if args.def_file is not None:
+                try:
+                    placed = def_pins(args.def_file)
+                except (OSError, ParseError, ValueError, IndexError) as error:
+                    errors.append(f"{args.def_file.name}: cannot be read ({error})")
+            try:
+                check_lef(args.views / "brenta_era.lef", ports, errors, placed)
+            except (ParseError, ValueError, IndexError) as error:
+                errors.append(f"brenta_era.lef: cannot be read ({error})")
         by_corner = {}
         medians = {}
         for corner in CORNERS:

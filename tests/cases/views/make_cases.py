@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the two faulty copies of the views that the view check is tested on."""
+"""Write the faulty copies of the views that the view checks are tested on."""
 
 import os
 import re
@@ -44,3 +44,21 @@ for name, other in (("SS", "FF"), ("FF", "SS")):
     (swapped / f"brenta_era_{name}.lib").unlink()
     (swapped / f"brenta_era_{name}.lib").symlink_to(
         os.path.relpath((views / f"brenta_era_{other}.lib").resolve(), swapped.resolve()))
+
+lef = (views / "brenta_era.lef").read_text()
+
+m8_obstruction = cases / "lef_m8"
+link_all(views, m8_obstruction)
+(m8_obstruction / "brenta_era.lef").unlink()
+changed = re.sub(r"^(  OBS\n)", r"\1    LAYER M8 ;\n     RECT  10 10 20 20 ;\n", lef, count=1, flags=re.MULTILINE)
+if changed == lef:
+    sys.exit("make_cases: no OBS in the LEF")
+(m8_obstruction / "brenta_era.lef").write_text(changed)
+
+pin_moved = cases / "lef_pin_moved"
+link_all(views, pin_moved)
+(pin_moved / "brenta_era.lef").unlink()
+changed = re.sub(r"(^  PIN ing_valid\n(?:.*\n)*?      LAYER )M4( ;)", r"\1M6\2", lef, count=1, flags=re.MULTILINE)
+if changed == lef:
+    sys.exit("make_cases: no M4 shape on pin ing_valid in the LEF")
+(pin_moved / "brenta_era.lef").write_text(changed)
