@@ -118,8 +118,11 @@ $(STAMPS)/check_place.done: $(STAMPS)/check_place.inputs
 # placement: repair, detailed placement, timing repair
 place: $(STAMPS)/place.done
 
+RESIZE_HOOKS = flow/port_buffers.tcl
+
 $(STAMPS)/place.inputs: FORCE | $(STAMPS)/check_place.done
-	$(call stamp,place,$(STAMPS)/gpl.inputs)
+	$(call require_hooks,$(RESIZE_HOOKS))
+	$(call stamp,place,$(RESIZE_HOOKS) $(STAMPS)/gpl.inputs)
 
 # The clock tree stage reads 3_place.odb, so the repaired database takes that name.
 $(STAMPS)/place.done: $(STAMPS)/place.inputs $(call unless_present,$(RESULTS)/3_6_place_repair_timing.odb) \

@@ -57,6 +57,7 @@ export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(DESIGN_DIR)/port_buffers.tcl
 
 # timing repair at both corners, in ps
 export HOLD_SLACK_MARGIN = 10
