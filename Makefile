@@ -15,7 +15,6 @@ FLOW_WORK = build/flow
 STAMPS = build/stamps
 RESULTS = $(FLOW_WORK)/results/asap7/brenta_era/base
 PYTHON_EXE ?= python3
-PICTURE_EXE ?= openroad
 
 include tools/tools.mk
 
@@ -173,20 +172,18 @@ $(STAMPS)/route.done: $(STAMPS)/route.inputs $(call unless_present,$(RESULTS)/5_
 	touch $@
 
 # final database, DEF and report, the merged GDS and the picture of the block
-PICTURE = doc/layout.png
 FINAL_DEF = $(RESULTS)/6_final.def
 FINAL_GDS = $(RESULTS)/6_final.gds
 
 finish: $(STAMPS)/finish.done
 
 $(STAMPS)/finish.inputs: FORCE | $(STAMPS)/route.done
-	$(call stamp,finish,flow/layout_picture.tcl $(STAMPS)/route.inputs)
+	$(call stamp,finish,flow/layout_picture.py $(STAMPS)/route.inputs)
 
 $(STAMPS)/finish.done: $(STAMPS)/finish.inputs $(call unless_present,$(FINAL_GDS))
 	$(ORFS) do-finish
 	$(ORFS) do-gds
-	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/layout_picture.tcl RUN_LOG_NAME_STEM=6_picture \
-	  OPENROAD_EXE=$(PICTURE_EXE) PICTURE_DEF=$(CURDIR)/$(FINAL_DEF) PICTURE_FILE=$(CURDIR)/$(PICTURE) PICTURE_WIDTH=800
+	$(MAKE) --no-print-directory layout-picture
 	touch $@
 
 # no shape above M7 in the final GDS, by the kit's own layer numbers
@@ -289,4 +286,5 @@ include tools/eqcheck.mk
 include flow/checks.mk
 include flow/scan_checks.mk
 include flow/views.mk
+include flow/pictures.mk
 include model/model.mk
