@@ -8,56 +8,78 @@ logic takes the west strip, the packer the east strip, and the queues,
 pacer, picker and calendar the central band between the rows. Macros, pins
 and the grid are placed by ``flow/macros.tcl``, ``flow/pins.tcl`` and
 ``flow/pdn.tcl``, which read every size from the core box and the macro
-masters at run time. The sizes below are worked out for the planned core.
+masters at run time. The figures below are those of the built layout
+(route-4, on the frozen RTL), and the power and drop figures are those of
+its sign-off (signoff-2).
 
-Core
-----
+Outline
+-------
 
-The first estimate is 7,400 um2 of cells and 12,150 um2 of macros (16 x
-702.2, 351.1 and 2 x 280.9 um2), 19,550 um2 in all. At the starting
-utilization of 48% this needs 40,730 um2, which at 1.6 to 1 is 255.3 x
-159.5 um.
+The frozen RTL placed 16,401 um2 of cells in place-4, counting taps, port
+buffers and the cells that repair adds before the clock tree. The macros
+take 12,148.8 um2 (16 x 702.24, 351.12 and 2 x 280.90 um2), so cells and
+macros come to 28,549.8 um2. At the starting utilization of 48% this needs
+59,479 um2, which at 1.6 to 1 is 308.5 x 192.8 um. Rounded up to whole
+sites (0.054 um) and rows (0.27 um) the core is 309.096 x 193.050 um.
 
-The core height should be a whole multiple of eight rows (2.16 um, which is
-45 M4 tracks) on a lower edge that lies on the M4 track grid, such as the
-2.16 um margin. Both macro rows are then flush with the core edges and have
-their M4 pins on tracks. Otherwise ``flow/macros.tcl`` moves each macro
-inward by less than one track (48 nm) to put its pins on tracks.
+.. table:: Built core and die
 
-.. table:: Planned core
+   ============================  ==========================================
+   sites                         5,724 (309.096 um)
+   rows                          715 (193.050 um)
+   core box                      (1.026, 1.080) to (310.122, 194.130) um
+   aspect                        1.601 to 1
+   die                           311.146 x 195.216 um, 60,740.7 um2
+   utilization                   47.8% placed (place-4), 50.2% final
+                                 (route-4)
+   ============================  ==========================================
 
-   ============================  ==================================
-   rows                          592 (159.84 um)
-   sites                         4,741 (256.01 um)
-   aspect                        1.602 to 1
-   utilization at floorplan      47.8% (estimate)
-   ============================  ==================================
+The die adds a margin of about 1.03 um on the west and east and 1.08 um on
+the south and north, which the M7 straps cross to reach the block edges. Its
+area stays under the specification's die-area limit of 60,750 um2. The
+final utilization is higher than the placed one because the clock trees
+and hold repair add about 1,230 um2 of cells.
+
+The core height of 715 rows is not a multiple of eight rows (2.16 um, 45 M4
+tracks), so ``flow/macros.tcl`` moves each macro row inward by less than one
+M4 track (48 nm) to put the macro pins on tracks. The south row stands at
+1.104 um, 24 nm above the core edge, and the north row ends at 194.112 um,
+18 nm below it.
 
 Macro rows
 ----------
 
 Each data row is four facing pairs. The west macro of a pair is MY, with its
 pins on its east edge, and the east macro is R0, with its pins on its west
-edge. Pairs abut back to back. Every macro origin is on the site grid, so a
-data macro (16.72 um) takes 310 sites and the narrow macros (8.36 um) take
-155. Back-to-back pairs therefore stand up to one site apart (20 nm). Data
-word i is placed directly above word i + 8, so both beats of a column meet
-at the same place in the central band. The metadata macro (MY) and wheel
-bank 0 (R0) form a fifth facing pair west of word 0. Wheel bank 1 (R0) backs
-onto word 8 with its pins facing the west strip.
+edge. Pairs abut back to back with no gap, and only the row start and the
+pin channels are on the site grid. Data word i is placed directly above word
+i + 8, so both beats of a column meet at the same place in the central band.
+The metadata macro (MY) and wheel bank 0 (R0) form a fifth facing pair west
+of word 0. Wheel bank 1 (R0) backs onto word 8 with its pins facing the west
+strip.
 
 .. table:: Row widths
 
-   ==================================  ========
-   item                                um
-   ==================================  ========
-   pair pitch (2 x 16.74 + 12.04)      45.52
-   four data pairs                     182.07
-   north row with metadata, wheel 0    210.85
-   south row with wheel 1              190.44
-   west and east strips (256 um core)  36.97
-   corner west of the metadata macro   8.19
-   ==================================  ========
+   ==================================  ===========  ========
+   item                                x (um)       um
+   ==================================  ===========  ========
+   pair pitch (2 x 16.72 + 12.042)                  45.482
+   four data pairs                     64.584 to    181.928
+                                       246.512
+   north row with metadata, wheel 0    35.822 to    210.690
+                                       246.512
+   south row with wheel 1              56.224 to    190.288
+                                       246.512
+   west strip, north and south         from 1.026   34.796,
+                                                    55.198
+   east strip                          to 310.122   63.610
+   macro row depth from the die edge                43.104
+   ==================================  ===========  ========
+
+The data rows are centred on the core, and the east strip is wider than the
+west strip because the metadata macro and wheel bank 0 extend the north row
+westward. No row beside a macro is shorter than 14 um, so no blockage closes
+a row end.
 
 Pin channels
 ------------
@@ -68,44 +90,44 @@ signals into its channel. They leave the pins on M4 and run along the
 channel on M3 (0.036 um pitch) and M5 (0.048 um pitch), 48.6 vertical tracks
 per um. Each signal needs a via onto M3 or M5 beside its pin and the core
 grid's M5 straps cross the channel, so about half of those tracks can be
-used. This gives 278 / 24.3 = 11.4 um, and the channel is 12 um (223 sites,
-12.06 um between the macro edges). The metadata and wheel bank 0 channel
-carries 285 signals (75 and 210) in the same width.
+used. This gives 278 / 24.3 = 11.4 um, and the channel is 223 sites, 12.042
+um between the macro edges. The metadata and wheel bank 0 channel carries
+285 signals (75 and 210) in the same width.
 
 The mouth of each channel holds the pair's 128 read registers, the write
 drivers and about 440 hold buffers, about 80 um2 in all. At 60% density this
 is a patch of about 12 x 11 um, no wider than the channel.
 
-Blockages and rows
-------------------
+Blockages
+---------
 
-Every pin channel gets a hard placement blockage. So does every gap beside a
-macro row whose rows, after the tap cell step's halo, would be shorter than
-14 um, which on the planned core is the 8.19 um corner west of the metadata
-macro. Each blockage reaches one row halo past the macros' inner edges, and
-the rows under it are cut, because the tap cell step cuts rows only around
-macros and would otherwise leave short rows with end caps in the channels.
-The macros are placed LOCKED.
+Every pin channel gets a hard placement blockage, nine in all. Each reaches
+one row halo (2 um) past the macros' inner edges, and the rows under it are
+cut, because the tap cell step cuts rows only around macros and would
+otherwise leave short rows with end caps in the channels. The channel
+between the metadata macro and wheel bank 0 is as deep as wheel bank 0
+(33.6 um), from 158.512 um to the core edge. The macros are placed LOCKED.
 
 Pins
 ----
 
 West and east pins alternate between M4 and M6 and are spread evenly, each
 on the nearest free track of its layer. West pins stop below the north macro
-row, where M4 would meet the blocked corner and the metadata macro.
+row, where M4 would meet the metadata macro and its channel.
 
-.. table:: Pin counts and pitch on the planned core
+.. table:: Pins of the built block
 
-   ======  =====  =====  ============  ===================
-   edge    layer  pins   span (um)     mean pitch (um)
-   ======  =====  =====  ============  ===================
-   west    M4     297    117.8         0.40
-   west    M6     296    117.8         0.40
-   east    M4     333    159.8         0.48
-   east    M6     333    159.8         0.48
-   north   M5     269    256.0         see below
+   ======  =====  =====  ================  ==============
+   edge    layer  pins   span (um)         mean pitch
+                                           (um)
+   ======  =====  =====  ================  ==============
+   west    M4     297    1.212 to 151.980  0.51
+   west    M6     296    1.488 to 151.760  0.51
+   east    M4     333    1.212 to 193.692  0.58
+   east    M6     333    1.488 to 194.000  0.58
+   north   M5     269    3.228 to 309.852  see below
    south   none   0
-   ======  =====  =====  ============  ===================
+   ======  =====  =====  ================  ==============
 
 The west edge runs from south to north as ``ing_data[0]`` to
 ``ing_data[255]``, the control and status pins (``ing_valid``,
@@ -122,13 +144,14 @@ between words 4 and 3, in the middle of the output stage that
 ``pcs_ready`` enables.
 
 On the north edge (M5) the 138 ring pins are 0.288 um apart from the east
-end westward, over the north part of the packer strip, which is the largest
-free placement area on the north edge. The ring node and register file are
-placed there. The 64 scan pairs are spread over the whole width from east to
-west, one pair per 4.0 um column with the two pins 0.48 um apart, so that
+end westward (262.284 to 309.852 um), stepping over the scan pairs that fall
+among them. This is over the north part of the packer strip, the largest
+free placement area on the north edge, where the ring node and register file
+are placed. The 64 scan pairs are spread over the whole width from east to
+west, one pair per 4.83 um column with the two pins 0.48 um apart, so that
 chain 0, which holds the ring_clk flops, ends beside the ring node.
 ``core_rst_n``, ``core_clk`` and ``scan_en`` stand at the middle, 0.96 um
-apart.
+apart (154.620, 155.580 and 156.540 um).
 
 Power grid
 ----------
@@ -148,42 +171,67 @@ Power grid
                                               19.8%
    =====  ==========  ==========  ==========  ===============================
 
-The M7 straps are the block's supply pins and reach the north and south
-block edges. Vias join M1 to M2, M2 to M5, M5 to M6 and M6 to M7, and the
-macro grid joins M4 to M5 and M5 to M6. The M6 to M7 arrays use a cut pitch
-of 0.34 x 0.08 um, because the default array puts V6 cuts 34 nm apart and
-the rules ask for 45. The macro grid's halo is half the row halo above and
-below each macro, so that the core M5 straps still reach the first rail
+Each M7 region holds a whole number of VDD and VSS pairs, centred in it on
+the M7 track pitch (0.064 um). Pitches are the strap width over the region's
+share, rounded up to whole tracks.
+
+.. table:: M7 straps of the built block
+
+   ======================  ==================  =====  =================
+   region                  x (um)              pairs  width per rail
+                                                      (um)
+   ======================  ==================  =====  =================
+   west strip              1.026 to 35.822     12     6.53
+   macro columns           35.822 to 246.512   131    71.26
+   east strip              246.512 to 310.122  23     12.51
+   all                                         166    90.30 (29.2% of
+                                                      the core width)
+   ======================  ==================  =====  =================
+
+The M7 straps are the block's supply pins and run the full die height, from
+0 to 195.216 um. Vias join M1 to M2, M2 to M5, M5 to M6 and M6 to M7, and
+the macro grid joins M4 to M5 and M5 to M6. The M6 to M7 arrays use a cut
+pitch of 0.34 x 0.08 um, because the default array puts V6 cuts 34 nm apart
+and the rules ask for 45. The macro grid's halo is half the row halo above
+and below each macro, so that the core M5 straps still reach the first rail
 beside it.
 
 M7 width
 ~~~~~~~~
 
 The specification feeds each rail at both ends of its M7 straps and gives
-M7 at most 13 mV of the 21 mV static drop. The rail carries 147 mA, 103 mA
-for the macros (72 mW, an estimate) and 43 mA for the logic (30 mW). The
-macro current is drawn over the two macro rows of depth d = 42 um at the
-strap ends, and the logic current over the central band of height b = L - 2d,
-with L = 160 um. Half of each comes in from each end, so the drop where the
-two halves meet is
+M7 at most 13 mV of the 21 mV static drop. In signoff-2 the block draws
+148.2 mW at TT, 211.7 mA per rail at 0.7 V. The macros take 123.6 mW
+(176.6 mA) and the logic and clock trees 24.6 mW (35.1 mA). Both figures are
+estimates (see the specification's section on macro views and estimates).
+The macro current is drawn over the two macro rows of depth d = 43.1 um at
+the strap ends, and the logic current over the central band of height
+b = L - 2d, with the strap length L = 195.2 um. Half of each comes in from
+each end, so the drop where the two halves meet is
 
 .. math::
 
    \Delta V = \frac{\rho}{W}\left(\frac{I_m}{2}\cdot\frac{d}{2}
               + \frac{I_l}{2}\left(\frac{L}{2} - \frac{b}{4}\right)\right)
 
-With rho = 0.4 ohm per square this is 0.4 x (51.4 mA x 21 um + 21.4 mA x
-61 um) / W = 0.955 V um / W. The 13 mV budget needs W = 73.5 um per rail,
-28.7% of a 256 um core.
+With rho = 0.4 ohm per square this is 0.4 x (88.3 mA x 21.6 um + 17.6 mA x
+70.4 um) / W = 1.26 V um / W. The built width of 90.3 um per rail gives
+13.9 mV, and the 13 mV budget would need 96.6 um (31.2% of the core width).
 
 M6 shares the current sideways between straps, so the drop follows the total
 M7 width rather than where the straps stand. The straps are denser over the
 macro columns, which draw most of the current and need little vertical
 signal routing, and sparser over the strips, where the ingress and the
-packer route. With 34% over the 210.85 um of macro columns and 19.8% over
-the strips the width is 80.6 um per rail (31.5%), for 11.8 mV. The margin
-covers the 2 um core margin that the straps cross to reach the block edge
-and an uneven spread of the logic current.
+packer route.
+
+The hand estimate exceeds the M7 budget by 0.9 mV, mainly because the macro power
+came out at 1.7 times the 72 mW assumed when the grid was sized. The IR
+analysis of the built grid (signoff-2, an estimate on the same power) gives
+11.9 mV (1.70%) on VDD and 11.8 mV (1.69%) on VSS for the whole grid,
+rails and vias included, with the peak near (248.5, 101.9) um, at the
+middle of the strap length just east of the macro columns. The hand model
+is therefore conservative, and the grid was not widened. The cause of the
+difference was not traced.
 
 The rest of the budget (8 mV) is for M6, M5, the vias and the rails. M6
 carries current at most half a strap pitch (0.8 to 1.4 um) to M7, and the

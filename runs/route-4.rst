@@ -28,6 +28,10 @@ back-to-back macros, and rejects the old 20 nm gaps in its test case.
 Timing through the stages
 -------------------------
 
+Slack on paths into or out of a macro rests on the macros' typical-only
+views and is an estimate (see the specification's section on macro views
+and estimates).
+
 .. table:: Worst slack after each repair, functional mode
 
    ===================  =============  ============  =============
@@ -56,6 +60,35 @@ estimated wires) gives:
    ring_clk  fast       252      87.1      88.4      93.6      6.4         -      28.8
 
 The extracted figures of the final layout are in :doc:`signoff-2`.
+
+Routing congestion
+------------------
+
+.. image:: route-4-congestion.jpg
+   :width: 640
+
+The map shows the global route's usage over its capacity in each gcell
+(0.57 um square), over all layers, as OpenROAD's routing congestion heat
+map draws it. It was made from ``5_1_grt.odb`` by ``make congestion-picture
+CONGESTION_PICTURE=runs/route-4-congestion.jpg``. The capacity is the
+derated one, 25% below the tracks on every layer.
+
+.. table:: Global route usage over all layers
+
+   =================================  ==============  ================
+   item                               horizontal      vertical
+                                      (M2, M4, M6)    (M3, M5, M7)
+   =================================  ==============  ================
+   usage over capacity, whole block   65.4%           63.4%
+   gcells at 90% or more              12.1%           4.3%
+   gcells over capacity               0               0
+   =================================  ==============  ================
+
+Of the 186,390 gcells, 9,270 (5.0%) reach 90% over all layers together.
+The fullest lie in the central band between the macro rows and along x =
+55 um, where wheel bank 1's pins and the metadata channel face the west
+strip. The macros read as full because their obstructions count as used
+tracks on M2 to M4. The pin channels stay near half full.
 
 Final layout
 ------------

@@ -18,7 +18,10 @@ route-2 with the timing checks alone, signoff-1 on route-3 and signoff-2 and
 signoff-3 on route-4 with all of them.
 Their DRC column gives the markers that the sign-off routing check counts.
 Setup is taken at the slow corner (SS) and hold at the fast corner (FF), in
-the functional mode. TNS is the sum over failing endpoints. Overflow is that of global
+the functional mode. Slack on paths through the macros rests on their
+typical-only views, so WNS and hold are estimates wherever such a path may
+be the worst; in signoff-2 the worst macro path was 1.5 ps behind the
+setup WNS. TNS is the sum over failing endpoints. Overflow is that of global
 placement up to placement, and from routing on the tracks over the global
 router's derated capacity. DRC counts the router's violations. Cell area
 counts standard cells, taps and end cells, without fill. Utilization counts

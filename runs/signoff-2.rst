@@ -9,9 +9,13 @@ about eight minutes. The run wrote ``runs/signoff.csv``.
 .. image:: ../doc/layout.png
    :width: 480
 
-The picture is the final layout of route-4, drawn by ``make finish`` from
-its DEF: the two macro rows against the north and south edges, with the
-metadata macro and the wheel banks at their west ends.
+The picture is the final layout of route-4, drawn by ``make
+layout-picture`` from its DEF: the two macro rows against the north and
+south edges, with the metadata macro and the wheel banks at their west ends,
+every cell coloured by the unit it belongs to, and the M7 straps as ticks
+beyond the north and south edges. Cells that carry no unit's name (logic,
+buffers) take the unit that most of their neighbours on nets of up to 40
+pins belong to, so the borders between units are approximate.
 
 Verdict
 -------
@@ -74,6 +78,15 @@ Figures
    lines_percent 98.52                branches_percent 97.95
    mutants_percent 90.0               control_mutants_percent 80.0
 
+The setup and hold slack, the power and the IR drop are estimates, since
+they rest on the macros' typical-only views and on their assumed power. The
+worst setup slack at a macro pin is +70.1 ps at SS (into wheel bank 0's
+write data), 1.5 ps above the block's, and the worst hold slack at a macro
+pin is +14.7 ps at FF (into data word 1's write data). The power counts
+51.6 mW that the macros' Liberty gives for the workload and the 72 mW
+assumed for them in the locked limits, and the IR analysis places the same
+power on each macro.
+
 The worst setup path runs from ``pcs_ready`` into the packer's
 ``read_room_q`` at SS. The worst hold path, +4.8 ps at FF, is a scan path
 between two of the pacer's ``due_q`` registers, and the worst functional
@@ -125,7 +138,8 @@ Not checked
   them; 82,122 markers in 13 rules that stock blocks break were not judged.
 * ``rtl`` proved all but 772 compare points; those rest on 20,000 random
   cycles.
-* The macros' timing views are typical only, and their power is only what
-  Liberty states.
+* The macros' timing views are typical only, and their power is what
+  Liberty states plus an assumed figure per macro, so macro path slack,
+  power and IR drop are estimates.
 * The three SPEF views carry the same parasitics, since the platform's
   extraction rules have one model and no scaling by corner.

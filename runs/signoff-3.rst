@@ -20,5 +20,6 @@ than signoff-2, which shared the machine with a CI run.
 ``record`` is not applicable in a run that writes ``runs/signoff.csv``. Every
 figure equals signoff-2's (setup +68.6 ps at SS, hold +4.8 ps at FF, IR drop
 1.70%, 148.2 mW, mutants 90%), and the file that it wrote is unchanged. The
-notes of signoff-2 on what was sampled or estimated hold here too. The
+notes of signoff-2 on what was sampled or estimated hold here too: the
+slack on macro paths, the power and the IR drop are estimates. The
 project's own checks were not run again, since the layout is the same.

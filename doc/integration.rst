@@ -1,0 +1,252 @@
+Brenta-ERA integration
+======================
+
+Brenta-ERA is one flat hard block, placed twice in the NPU, once for each
+16-lane Interlaken port. Each copy takes packet beats on its west edge,
+sends bursts to the transmit protocol layer on its east edge, and is reached
+by the register ring, the clocks, the resets and scan on its north edge. It
+uses metal up to M7 and keeps M8 and above free for the top. This document
+gives what the chip needs to place, supply, time and test the two copies.
+The figures are those of route-4 and its sign-off signoff-2 (RTL of commit
+5095e1e), and they will follow the final run.
+
+Outline and placement
+---------------------
+
+.. table:: Outline
+
+   =============================  ============================================
+   die                            311.146 x 195.216 um, 60,740.7 um2
+   core box                       (1.026, 1.080) to (310.122, 194.130) um
+   metal                          M1 to M7, nothing on V7 and above
+   macros                         16 ``fakeram_256x64``, 1 ``fakeram7_256x32``,
+                                  2 ``fakeregfile_128x64``, inside the core
+   =============================  ============================================
+
+The outline is derived in the floorplan notes. Every sign-off figure is for
+the block in R0. A copy may also be placed mirrored (MX or MY) where the
+top's pin plan and grid allow it, because mirroring changes no layer and no
+wire length inside the block:
+
+* MX exchanges north and south, so the ring, clock, reset and scan pins
+  face south.
+* MY exchanges west and east, so the ingress pins face east and the
+  transmit pins face west.
+
+No rotated placement (R90, R270) is allowed, because the pins and straps
+then change direction against the top's preferred layers.
+
+Each copy must be placed so that its track grids coincide with the top's on
+every layer from M2 to M7. The block's grids start from its origin as the
+abstract's ``TRACKS`` statements give them, for example M7 at x = 0.016 um
+with a 0.064 um pitch. The die width is not a whole number of M7 pitches,
+so an MY copy needs an origin offset of its own to stay on the grid.
+
+Pins
+----
+
+The pins stand on three edges and alternate between layers as below. Their
+order along each edge is given in the floorplan notes.
+
+.. table:: Pins by edge and layer
+
+   =====  =====  =====  ================  ===================================
+   edge   layer  pins   span (um)         ports
+   =====  =====  =====  ================  ===================================
+   west   M4     297    1.212 to 151.980  ``ing_*``, alternating with M6
+   west   M6     296    1.488 to 151.760  ``ing_*``
+   east   M4     333    1.212 to 193.692  ``pcs_*`` and ``fc_*``,
+                                          alternating with M6
+   east   M6     333    1.488 to 194.000  ``pcs_*`` and ``fc_*``
+   north  M5     269    3.228 to 309.852  ``ring_*`` and ``ring_node_id``
+                                          at the east end, 64 scan pairs
+                                          over the whole edge, ``core_clk``,
+                                          ``core_rst_n`` and ``scan_en`` at
+                                          the middle
+   south  none   0
+   =====  =====  =====  ================  ===================================
+
+Every pin is on a track of its layer and reaches the die edge. The west
+pins stop below the north macro row, so the top 43 um of the west edge
+carries no pin.
+
+Supply
+------
+
+VDD and VSS enter on M7 only. The block has 166 straps of each supply,
+0.544 um wide, running the full die height from 0 to 195.216 um. They are
+the abstract's supply pins, and their x positions are listed in the
+sign-off configuration (``signoff/brenta_era.toml``, section ``power``) as
+the points where the IR analysis feeds them.
+
+.. table:: M7 straps
+
+   ===================  ==================  =====  ============
+   region               x (um)              pairs  pitch (um)
+   ===================  ==================  =====  ============
+   west strip           1.026 to 35.822     12     2.752
+   macro columns        35.822 to 246.512   131    1.600
+   east strip           246.512 to 310.122  23     2.752
+   ===================  ==================  =====  ============
+
+The top must feed every strap at both ends, at the north and south die
+edges, since the IR analysis of the block places its sources there (0.272
+um inside each edge). With a strap fed at one end only, the drop figures
+below no longer hold. The connection can be the top's own M7 straps continued across the
+edge on the same x, or vias from the top's M8 grid onto the strap ends.
+
+.. table:: Static IR drop at TT (estimate)
+
+   ===========================  ===========  ===========
+   item                         VDD          VSS
+   ===========================  ===========  ===========
+   limit, block and top         3% (21 mV)   3% (21 mV)
+   block, signoff-2             1.70%        1.69%
+                                (11.9 mV)    (11.8 mV)
+   left to the top              1.30%        1.31%
+                                (9.1 mV)     (9.2 mV)
+   current per copy             211.7 mA     211.7 mA
+   ===========================  ===========  ===========
+
+The drop and the current rest on the assumed macro power and are estimates.
+The share left to the top is the drop allowed from the chip's supply to the
+strap ends of each copy.
+
+Clocks and resets
+-----------------
+
+.. table:: Clocks
+
+   ============  ========  ==========  ============  =========================
+   clock         period    mode        uncertainty   domain
+                 (ns)                  (ps)
+   ============  ========  ==========  ============  =========================
+   ``core_clk``  1.176     functional  35 setup,     everything but the ring
+                                       8 hold        node
+   ``core_clk``  10        scan shift  35, 8         the same
+   ``ring_clk``  10        both        35, 8         ring node, chain 0
+   ============  ========  ==========  ============  =========================
+
+The two clocks are asynchronous. In signoff-2 the mean clock latency of
+``core_clk`` at SS was 288 ps and the skew among the port registers 25.8
+ps. The top balances its own clock tree against the latency in the Liberty
+views.
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous, active low, and each is
+synchronized inside the block by two flops of its own domain. Either may be
+asserted alone at any time. After a core reset the block clears its wheel
+banks for 128 cycles before it accepts the first beat (see the interface
+document).
+
+``ring_node_id`` is the copy's address on the register ring. It is static
+and must be tied to a different constant in each copy, before the ring
+reset is released. It is timed as a ``ring_clk`` input.
+
+The port budgets of the functional mode, as the functional constraints set
+them, are these:
+
+.. table:: Port budgets
+
+   ==========================  ===============  ===============
+   ports                       input delay      output delay
+                               (ns)             (ns)
+   ==========================  ===============  ===============
+   ``ing_*``                   0.530            0.470
+   ``pcs_*``                   0.590            0.470
+   ``fc_*``                    0.590
+   ``ring_*``, scan and rest   4.0              4.0
+   ==========================  ===============  ===============
+
+Scan
+----
+
+The block holds 64 scan chains, each from ``scan_in[i]`` to
+``scan_out[i]``, with ``scan_en`` common to all. Chains stay within one
+clock domain.
+
+.. table:: Scan chains (route-4)
+
+   ==========  ============  ===============================
+   chain       clock         flops
+   ==========  ============  ===============================
+   0           ``ring_clk``  252
+   1 to 62     ``core_clk``  347 each
+   63          ``core_clk``  346
+   all                       22,112
+   ==========  ============  ===============================
+
+A full shift takes 347 cycles. Both clocks run at 10 ns in scan shift
+mode.
+
+The timing of ``scan_en`` that the top must meet is given in the
+specification's section on scan. This section will state the top's side of
+it.
+
+Timing abstract
+---------------
+
+The hand-off views give one Liberty and one SPEF file per corner and one
+SDC file per mode:
+
+.. table:: Timing views
+
+   =============================  ============================================
+   file                           use
+   =============================  ============================================
+   ``brenta_era_SS.lib``          setup at the slow corner (0.63 V, 100 C)
+   ``brenta_era_TT.lib``          typical corner, power and IR
+   ``brenta_era_FF.lib``          hold at the fast corner
+   ``brenta_era_<corner>.spef``   the block's parasitics, the same in every
+                                  corner
+   ``brenta_era_func.sdc``        functional mode, ``scan_en`` at 0
+   ``brenta_era_shift.sdc``       scan shift mode, ``scan_en`` at 1, both
+                                  clocks at 10 ns
+   =============================  ============================================
+
+The Liberty views are written from the functional constraints without their
+port drivers, so their arcs hold no driving cell of the top. The top reads
+the Liberty view of each corner with the SDC of the mode it times, and
+states its own drivers and loads.
+
+The derate that the top applies to the block's Liberty views will be given
+in this paragraph once it is settled. The views themselves carry no
+on-chip variation derate.
+
+Estimates
+---------
+
+The macros have timing views for the typical corner only and a partly
+assumed power. Setup and hold on paths through the macros, the block's
+setup WNS, its power and its IR drop are therefore estimates, and so are
+the current and the share of the IR drop above. The specification's
+section on macro views and estimates gives what each rests on.
+
+Stack set-up script
+-------------------
+
+This section will describe ``scripts/stack_setup.tcl``, which removes every
+layer above M7 from a copy of the platform, and its use at the top.
+
+Rebuilding the views
+--------------------
+
+``make views`` rebuilds every view from the final layout in
+``build/flow/results/asap7/brenta_era/base`` (``VIEW_SOURCE`` names another
+results folder) and checks them, and ``make test-views`` also runs the
+check on two broken copies, which it must reject. The rules are in
+``flow/views.mk``. Each corner is written in a router session of its own,
+so ``make -j 3 views NUM_CORES=1`` writes the three corners side by side.
+
+.. table:: Views in ``build/views``
+
+   =============================  ============================================
+   file                           contents
+   =============================  ============================================
+   ``brenta_era.gds``             final layout
+   ``brenta_era.lef``             abstract: outline, pins, M7 straps and
+                                  obstructions
+   ``brenta_era.v``               final netlist
+   ``brenta_era_<corner>.lib``    timing model, SS, TT and FF
+   ``brenta_era_<corner>.spef``   parasitics, SS, TT and FF
+   ``brenta_era_<mode>.sdc``      constraints, func and shift
+   =============================  ============================================
