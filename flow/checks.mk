@@ -3,12 +3,14 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 PLACED_DB = $(RESULTS)/3_3_place_gp.odb
 PLACED_DEF = $(RESULTS)/3_3_place_gp.def
 CI_DIR = build/ci
+SIGNOFF_JOBS ?=
+signoff_jobs = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
 .PHONY: function placed-def early check-floorplan final-floorplan test-check-floorplan ci
 
 # bench and sources, through sign-off
 function:
-	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(CI_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) $(signoff_jobs) --only $(FUNCTION_CHECKS) --out $(CI_DIR)/function
 
 # the globally placed layout as DEF, for sign-off and the floorplan check
 placed-def: $(PLACED_DEF)
@@ -19,7 +21,7 @@ $(PLACED_DEF): $(STAMPS)/check_place.done flow/write_def.tcl
 
 # constraints and taps of the placed layout, every mode and corner
 early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_DIR)/early
+	signoff run $(SIGNOFF_CONFIG) $(signoff_jobs) --early $(PLACED_DEF) --out $(CI_DIR)/early
 
 # floorplan and scan targets of the placed layout
 check-floorplan: $(PLACED_DEF)
@@ -43,20 +45,53 @@ test-check-floorplan: $(STAMPS)/platform.done
 	  test $$? -ne 0 || { echo "the floorplan check passed a bad floorplan" >&2; exit 1; }
 	@echo "the floorplan check rejects tests/cases/floorplan/macro_r180_pin_south.def"
 
-# everything CI runs, each step counted; the last line is the count
-CI_STEPS = function four-state test-four-state test-stack test-check-gds-layers gpl test-check-place eqcheck early \
-           check-floorplan test-check-floorplan
+# CI runs its steps in three lanes that share no files. The placed lane writes the DEF in its gpl step
+# and then starts early beside its other steps. Early is told that the DEF is current (-o), so that it
+# never walks the stamp chain while another step of the lane does, and it is not started after a failed
+# gpl step, which would leave an old DEF in place.
+CI_FUNCTION_STEPS = function
+CI_SIM_STEPS = four-state test-four-state test-check-gds-layers
+CI_PLACED_STEPS = test-check-place eqcheck check-floorplan test-stack test-check-floorplan
+CI_STEPS = $(CI_FUNCTION_STEPS) $(CI_SIM_STEPS) gpl early $(CI_PLACED_STEPS)
+
+# Six jobs is the most that either sign-off run starts at once on this design (six timing runs early,
+# six mutant runs), so neither waits. Both runs and the equivalence check's two threads take 14 cores.
+CI_SIGNOFF_JOBS ?= 6
+
+ci_goals_function = function SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS)
+ci_goals_gpl = gpl placed-def
+ci_goals_early = early SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) -o $(PLACED_DEF)
+
+# $(call ci_step,STEP): its log, and its verdict and seconds in STEP.result
+ci_step = start=$$(date +%s); \
+  if $(MAKE) --no-print-directory $(or $(ci_goals_$(1)),$(1)) > $(CI_DIR)/$(1).log 2>&1; \
+  then result=PASS; else result=FAIL; fi; \
+  echo "$$result $$(($$(date +%s) - start))" > $(CI_DIR)/$(1).result; \
+  echo "$$result $(1) at $$(($$(date +%s) - ci_start)) s"
+ci_lane = $(foreach step,$(1),$(call ci_step,$(step));)
 
 ci:
 	@mkdir -p $(CI_DIR)
-	@passed=0; failed=0; \
+	@rm -f $(CI_DIR)/*.result
+	@ci_start=$$(date +%s); \
+	{ $(call ci_lane,$(CI_FUNCTION_STEPS)) } & \
+	{ $(call ci_lane,$(CI_SIM_STEPS)) } & \
+	{ $(call ci_step,gpl); \
+	  if [ "$$result" = PASS ]; then { $(call ci_step,early); } & \
+	  else echo "early: not run, because the gpl step failed" | tee $(CI_DIR)/early.log; echo "FAIL 0" > $(CI_DIR)/early.result; fi; \
+	  $(call ci_lane,$(CI_PLACED_STEPS)) wait; } & \
+	wait; \
+	echo; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
+	  read -r result seconds 2> /dev/null < $(CI_DIR)/$$step.result && took="$$seconds s" || \
+	    { result=FAIL; took="no result"; }; \
 	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
-	    passed=$$((passed + 1)); echo "PASS $$step"; tail -3 $(CI_DIR)/$$step.log; \
+	  if [ "$$result" = PASS ]; then \
+	    passed=$$((passed + 1)); echo "PASS $$step ($$took)"; tail -3 $(CI_DIR)/$$step.log; \
 	  else \
-	    failed=$$((failed + 1)); echo "FAIL $$step"; tail -40 $(CI_DIR)/$$step.log; \
+	    failed=$$((failed + 1)); echo "FAIL $$step ($$took)"; tail -40 $(CI_DIR)/$$step.log; \
 	  fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed in $$(($$(date +%s) - ci_start)) s"; \
 	test $$failed -eq 0
