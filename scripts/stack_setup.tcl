@@ -45,13 +45,16 @@ proc lef_blocks {lines} {
                 set open_start $index
                 set open_type {}
                 set open_refs {}
+                set open_resistance 0
             }
         } elseif {[regexp {^\s*END\s+(\S+)\s*$} $bare -> name] && $name eq $open_name} {
             lappend blocks [dict create kind $open_kind name $open_name start $open_start end $index \
-                type $open_type refs $open_refs]
+                type $open_type refs $open_refs resistance $open_resistance]
             set open_kind {}
         } elseif {$open_kind eq "LAYER" && $open_type eq {} && [regexp {^\s*TYPE\s+(\S+)\s*;} $bare -> type]} {
             set open_type $type
+        } elseif {$open_kind eq "LAYER" && [regexp {^\s*RESISTANCE\s} $bare]} {
+            set open_resistance 1
         } elseif {$open_kind ne "LAYER" && [regexp {^\s*LAYER\s+(\S+)\s*;} $bare -> name]} {
             lappend open_refs $name
         }
@@ -261,53 +264,33 @@ proc rcx_section_levels {header} {
     return $levels
 }
 
-proc strip_rcx {text top_index} {
-    lassign [rcx_sections $text] head sections tail
-    set removed {}
-    set kept {}
-    foreach section $sections {
-        set header [lindex $section 0]
-        set drop 0
-        foreach level [rcx_section_levels $header] {
-            if {$level > $top_index} {
-                set drop 1
-            }
-        }
-        if {$drop} {
-            lappend removed [string trim $header]
-        } else {
-            lappend kept $section
-        }
-    }
+# via resistance
 
-    # the new top metal gets the empty coupling tables that the rules give the last metal
-    set result {}
-    set count [llength $kept]
-    for {set i 0} {$i < $count} {incr i} {
-        set section [lindex $kept $i]
-        set header [string trim [lindex $section 0]]
-        if {[regexp "^Metal $top_index (UNDER|DIAGUNDER|OVERUNDER)\$" $header -> kind]} {
-            if {$kind eq "OVERUNDER"} {
-                lappend removed $header
-                continue
-            }
-            set section [list "Metal $top_index $kind" "WIDTH Table 0 entries: " ""]
+# setRC.tcl gives each via layer's resistance in the kit's Liberty unit, kilo-ohms per cut.
+proc via_resistances {text} {
+    set values {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*set_layer_rc\s+.*-via\s+(\S+)\s+.*-resistance\s+(\S+)} [strip_comment $line] -> name value]} {
+            dict set values $name [expr {$value * 1000.0}]
         }
-        lappend result $section
     }
+    return $values
+}
 
-    set lines {}
-    foreach line $head {
-        if {[regexp {^LayerCount\s+\d+} $line]} {
-            set line "LayerCount $top_index"
+proc add_cut_resistance {text resistances} {
+    set lines [split $text "\n"]
+    set added {}
+    foreach block [lreverse [lef_blocks $lines]] {
+        set name [dict get $block name]
+        if {[dict get $block kind] ne "LAYER" || [dict get $block type] ne "CUT" || [dict get $block resistance]
+                || ![dict exists $resistances $name]} {
+            continue
         }
-        lappend lines $line
+        set ohms [format %g [dict get $resistances $name]]
+        set lines [linsert $lines [dict get $block end] "  RESISTANCE $ohms ;"]
+        lappend added "LAYER $name RESISTANCE $ohms"
     }
-    foreach section $result {
-        lappend lines {*}$section
-    }
-    lappend lines {*}$tail
-    return [list [join $lines "\n"] $removed]
+    return [list [join $lines "\n"] [lreverse $added]]
 }
 
 # platform config
@@ -368,7 +351,16 @@ proc check_lef {text} {
     }
     set top_seen 0
     set last_routing {}
+    set resistance {}
+    foreach block $blocks {
+        if {[dict get $block kind] eq "LAYER"} {
+            dict set resistance [dict get $block name] [dict get $block resistance]
+        }
+    }
     foreach {name type} $stack {
+        if {$type eq "CUT" && $last_routing ne {} && ![dict get $resistance $name]} {
+            lappend findings "CUT layer $name has no RESISTANCE"
+        }
         if {$top_seen} {
             lappend findings "$type layer $name above $::stack_top"
         }
@@ -479,30 +471,22 @@ proc check_lyp {text} {
 }
 
 proc check_rcx {text} {
-    set findings {}
     if {![regexp -line {^LayerCount\s+(\d+)} $text -> count]} {
         return [list "no LayerCount"]
     }
-    if {$count != $::stack_top_index} {
-        lappend findings "LayerCount $count"
+    if {$count < $::stack_top_index} {
+        return [list "LayerCount $count is below $::stack_top"]
     }
     lassign [rcx_sections $text] head sections tail
-    set has_top 0
+    set metals {}
     foreach section $sections {
-        set header [string trim [lindex $section 0]]
-        set levels [rcx_section_levels $header]
-        if {[lindex $levels 0] == $::stack_top_index} {
-            set has_top 1
-        }
-        foreach level $levels {
-            if {$level > $::stack_top_index} {
-                lappend findings "section $header"
-                break
-            }
-        }
+        lappend metals [lindex [rcx_section_levels [string trim [lindex $section 0]]] 0]
     }
-    if {!$has_top} {
-        lappend findings "no rules for Metal $::stack_top_index"
+    set findings {}
+    for {set level 1} {$level <= $::stack_top_index} {incr level} {
+        if {$level ni $metals} {
+            lappend findings "no rules for Metal $level"
+        }
     }
     return $findings
 }
@@ -624,9 +608,20 @@ proc build_platform {kit out} {
     apply_strip $staging openRoad/make_tracks.tcl strip_tracks $removed_layers
     apply_strip $staging KLayout/asap7.lyt strip_lyt $removed_layers
     apply_strip $staging KLayout/asap7.lyp strip_lyp $removed_layers
-    apply_strip $staging rcx_patterns.rules strip_rcx $::stack_top_index
     apply_strip $staging config.mk strip_config $removed_layers
+
+    # The extraction rules are kept whole, as sign-off reads them. A copy rewritten to end at M7 raised
+    # the extracted capacitance by 7%, and by 9% on clock nets.
+    set ::added_items {}
+    set resistances [via_resistances [read_text $staging/setRC.tcl]]
+    lassign [add_cut_resistance [read_text $staging/$tech_lef] $resistances] text added
+    write_text $staging/$tech_lef $text
+    foreach item $added {
+        lappend ::added_items "$tech_lef: $item"
+    }
     write_text $staging/removed.txt "[join $::removed_items \n]\n"
+    write_text $staging/added.txt "[join $::added_items \n]\n"
+    puts "added [llength $::added_items] items, listed in $out/added.txt"
     puts "removed [llength $::removed_items] items, listed in $out/removed.txt"
 
     if {[check_paths [list $staging]] != 0} {
