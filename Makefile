@@ -15,6 +15,7 @@ FLOW_WORK = build/flow
 STAMPS = build/stamps
 RESULTS = $(FLOW_WORK)/results/asap7/brenta_era/base
 PYTHON_EXE ?= python3
+EXTRACT_EXE ?= openroad
 
 include tools/tools.mk
 
@@ -174,17 +175,25 @@ $(STAMPS)/route.done: $(STAMPS)/route.inputs $(call unless_present,$(RESULTS)/5_
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# final database, DEF and report, the merged GDS and the picture of the block
+# final database, DEF and report, the extracted parasitics, the merged GDS and the picture of the block
 FINAL_DEF = $(RESULTS)/6_final.def
 FINAL_GDS = $(RESULTS)/6_final.gds
+FINAL_SPEF = $(RESULTS)/6_final.spef
 
 finish: $(STAMPS)/finish.done
 
 $(STAMPS)/finish.inputs: FORCE | $(STAMPS)/route.done
-	$(call stamp,finish,flow/layout_picture.py $(STAMPS)/route.inputs)
+	$(call stamp,finish,flow/extract.tcl flow/layout_picture.py $(STAMPS)/route.inputs)
 
+# The final report extracts with the router, whose capacitance came out 15 to 20% above sign-off's on the
+# same layout and rules. The SPEF is therefore extracted again from the final DEF, as sign-off does, and
+# replaces the router's. The final report's own timing stays on the router's parasitics.
 $(STAMPS)/finish.done: $(STAMPS)/finish.inputs $(call unless_present,$(FINAL_GDS))
 	$(ORFS) do-finish
+	rm -f $(FINAL_SPEF)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=6_extract OPENROAD_EXE=$(EXTRACT_EXE) \
+	  EXTRACT_DEF=$(CURDIR)/$(FINAL_DEF) EXTRACT_SPEF=$(CURDIR)/$(FINAL_SPEF)
+	@test -s $(FINAL_SPEF) || { echo "finish: the extraction wrote no $(FINAL_SPEF)" >&2; exit 1; }
 	$(ORFS) do-gds
 	$(MAKE) --no-print-directory layout-picture
 	touch $@
@@ -209,17 +218,18 @@ test-check-gds-layers:
 	@echo "the GDS layer check rejects $(GDS_CASES)/m8_box.gds"
 
 # skew and insertion delay of each clock at each corner, after the tree (CLOCK_STAGE=cts, estimated
-# wires) or on the final layout (CLOCK_STAGE=final, extracted), as they stand, without rebuilding them
+# wires) or on the final layout (CLOCK_STAGE=final, the final SPEF), as they stand, without rebuilding them
 CLOCK_STAGE ?= cts
 CLOCK_DB = $(if $(filter final,$(CLOCK_STAGE)),6_final,4_cts)
 CLOCK_REPORT = $(FLOW_WORK)/reports/asap7/brenta_era/base/clock_$(CLOCK_STAGE).rpt
 
 clock-report:
 	@test -f $(RESULTS)/$(CLOCK_DB).odb || { echo "clock-report: no $(CLOCK_DB).odb, run the flow first" >&2; exit 1; }
+	@test $(CLOCK_STAGE) != final -o -s $(FINAL_SPEF) || { echo "clock-report: no $(FINAL_SPEF), run make finish" >&2; exit 1; }
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$(CLOCK_STAGE) \
 	  CORNERS="slow typical fast" CLOCK_REPORT_DB=$(CURDIR)/$(RESULTS)/$(CLOCK_DB).odb \
 	  CLOCK_REPORT_SDC=$(CURDIR)/$(RESULTS)/$(CLOCK_DB).sdc CLOCK_REPORT_FILE=$(CURDIR)/$(CLOCK_REPORT) \
-	  CLOCK_REPORT_EXTRACT=$(if $(filter final,$(CLOCK_STAGE)),1,0)
+	  CLOCK_REPORT_SPEF=$(if $(filter final,$(CLOCK_STAGE)),$(CURDIR)/$(FINAL_SPEF))
 
 # IR sources at both ends of every M7 strap, from the final DEF; the sign-off configuration must list
 # exactly these

@@ -5,17 +5,20 @@ read_sdc $::env(CLOCK_REPORT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
+set corners $::env(CORNERS)
+
 # parasitics
-# A routed layout is extracted. Before routing the clock wires are estimated on M5, as the tree
-# builder saw them.
-if {$::env(CLOCK_REPORT_EXTRACT)} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+# A routed layout is timed on the flow's SPEF, read for each corner. Extraction alone leaves the timer
+# with pin loads only. Before routing the clock wires are estimated on M5, as the tree builder saw them.
+if {$::env(CLOCK_REPORT_SPEF) ne ""} {
+  foreach corner $corners {
+    read_spef -corner $corner $::env(CLOCK_REPORT_SPEF)
+  }
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 
-set corners $::env(CORNERS)
 set block [ord::get_db_block]
 
 # Latency of a clock's rising edge at a pin, midway between early and late, in ps.
@@ -66,7 +69,7 @@ proc clock_report_tree {net} {
 
 set lines {}
 lappend lines "clock report: $::env(CLOCK_REPORT_DB)"
-lappend lines [format "parasitics: %s" [expr {$::env(CLOCK_REPORT_EXTRACT) ? "extracted" : "placement estimate"}]]
+lappend lines [format "parasitics: %s" [expr {$::env(CLOCK_REPORT_SPEF) ne "" ? $::env(CLOCK_REPORT_SPEF) : "placement estimate"}]]
 lappend lines ""
 lappend lines [format "%-9s %-7s %6s %9s %9s %9s %8s %9s %9s" Clock Corner Sinks "Min (ps)" "Mean (ps)" \
   "Max (ps)" "Skew" "Macros" "Slew (ps)"]

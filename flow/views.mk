@@ -3,6 +3,7 @@ VIEWS = build/views
 VIEWS_WORK = $(VIEWS)/work
 VIEW_SOURCE ?= $(RESULTS)
 VIEW_DB = $(VIEW_SOURCE)/6_final.odb
+VIEW_FINAL_SPEF = $(VIEW_SOURCE)/6_final.spef
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
 VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/brenta_era_$(corner).spef)
@@ -58,10 +59,11 @@ $(VIEW_TIMING_SDC): constraints/brenta_era_func.sdc constraints/brenta_era_commo
 	mv $@.new $@
 
 # one router session for each corner, with only that corner's libraries
-$(VIEWS)/brenta_era_%.lib $(VIEWS)/brenta_era_%.spef: $(VIEW_DB) $(VIEW_TIMING_SDC) flow/write_timing_view.tcl
-	$(call view_inputs,$(VIEW_DB) $(VIEW_TIMING_SDC))
+$(VIEWS)/brenta_era_%.lib $(VIEWS)/brenta_era_%.spef: $(VIEW_DB) $(VIEW_FINAL_SPEF) $(VIEW_TIMING_SDC) \
+                                                   flow/write_timing_view.tcl
+	$(call view_inputs,$(VIEW_DB) $(VIEW_FINAL_SPEF) $(VIEW_TIMING_SDC))
 	$(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/write_timing_view.tcl RUN_LOG_NAME_STEM=views_timing_$* \
-	  VIEW_CORNER=$* VIEW_DB=$(abspath $(VIEW_DB)) VIEW_SDC=$(VIEW_TIMING_SDC) \
+	  VIEW_CORNER=$* VIEW_DB=$(abspath $(VIEW_DB)) VIEW_FINAL_SPEF=$(abspath $(VIEW_FINAL_SPEF)) VIEW_SDC=$(VIEW_TIMING_SDC) \
 	  VIEW_LIB=$(CURDIR)/$(VIEWS_WORK)/brenta_era_$*.lib VIEW_SPEF=$(CURDIR)/$(VIEWS_WORK)/brenta_era_$*.spef
 	mv $(VIEWS_WORK)/brenta_era_$*.lib $(VIEWS_WORK)/brenta_era_$*.spef $(VIEWS)/
 

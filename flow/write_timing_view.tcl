@@ -6,11 +6,9 @@ foreach library $::env(${role}_LIB_FILES) {
 read_db $::env(VIEW_DB)
 
 # parasitics
-# The platform's extraction rules hold one model and no scaling for any corner, so the three SPEF files
-# carry the same resistance and capacitance, and the corners differ only in their cell libraries.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(VIEW_SPEF)
+# The platform's extraction rules hold one model and no scaling for any corner, so each corner's SPEF is
+# a copy of the flow's final one, and the corners differ only in their cell libraries.
+file copy -force $::env(VIEW_FINAL_SPEF) $::env(VIEW_SPEF)
 
 # functional mode, without the port drivers
 read_sdc $::env(VIEW_SDC)
