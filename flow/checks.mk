@@ -44,7 +44,7 @@ test-check-floorplan: $(STAMPS)/platform.done
 	@echo "the floorplan check rejects tests/cases/floorplan/macro_r180_pin_south.def"
 
 # everything CI runs, each step counted; the last line is the count
-CI_STEPS = function four-state test-four-state test-stack test-check-gds-layers gpl test-check-place eqcheck early \
+CI_STEPS = function four-state test-four-state test-stack test-check-gds-layers test-correlate gpl test-check-place eqcheck early \
            check-floorplan test-check-floorplan
 
 ci:
