@@ -280,6 +280,7 @@ test-stack: $(STAMPS)/platform.done
 	  test $$? -eq 1 || { echo "the unmodified kit LEF passed the stack check" >&2; exit 1; }
 	@tail -1 build/platform/test/kit_lef.log
 	tclsh tests/cases/stack_setup/partial_strip.tcl $(KIT)/lef/asap7_tech_1x_201209.lef build/platform/test/partial.lef
+	tclsh tests/cases/stack_setup/arguments.tcl $(KIT) build/platform/test/arguments
 	tclsh scripts/stack_setup.tcl --check $(PLATFORM_COPY)
 
 BAD_SDC = $(FLOW_WORK)/test/missing_port.sdc

@@ -8,6 +8,11 @@ set upper_words {\m(M(8|9|[1-9][0-9]+)|V(7|8|9|[1-9][0-9]+)|Pad)\M}
 # GDS layer numbers of V7, M8, V8, M9 and V9 in the kit's layer map
 set upper_gds {75 80 85 90 95}
 
+# kit files that the copy rewrites or checks
+set tech_lef lef/asap7_tech_1x_201209.lef
+set kit_files [list $tech_lef setRC.tcl openRoad/make_tracks.tcl KLayout/asap7.lyt KLayout/asap7.lyp \
+    rcx_patterns.rules config.mk]
+
 proc read_text {path} {
     set channel [open $path r]
     set text [read $channel]
@@ -219,51 +224,6 @@ proc strip_lyp {text removed_layers} {
     return [list $result $removed]
 }
 
-# extraction rules
-
-proc rcx_sections {text} {
-    set lines [split $text "\n"]
-    set head {}
-    set sections {}
-    set current {}
-    set tail {}
-    foreach line $lines {
-        if {[regexp {^Metal\s+\d+} $line]} {
-            if {$current ne {}} {
-                lappend sections $current
-            }
-            set current [list $line]
-        } elseif {[regexp {^END DensityModel} $line]} {
-            if {$current ne {}} {
-                lappend sections $current
-            }
-            set current {}
-            lappend tail $line
-        } elseif {$tail ne {}} {
-            lappend tail $line
-        } elseif {$current ne {}} {
-            lappend current $line
-        } else {
-            lappend head $line
-        }
-    }
-    if {$current ne {}} {
-        lappend sections $current
-    }
-    return [list $head $sections $tail]
-}
-
-proc rcx_section_levels {header} {
-    set words [lrange $header 1 end]
-    set levels [list [lindex $words 0]]
-    foreach {keyword level} [lrange $words 1 end] {
-        if {$keyword in {UNDER DIAGUNDER} && [string is integer -strict $level]} {
-            lappend levels $level
-        }
-    }
-    return $levels
-}
-
 # via resistance
 
 # setRC.tcl gives each via layer's resistance in the kit's Liberty unit, kilo-ohms per cut.
@@ -470,6 +430,7 @@ proc check_lyp {text} {
     return $findings
 }
 
+# The rules are the kit's own and go above the stack, but must cover every metal up to its top.
 proc check_rcx {text} {
     if {![regexp -line {^LayerCount\s+(\d+)} $text -> count]} {
         return [list "no LayerCount"]
@@ -477,11 +438,7 @@ proc check_rcx {text} {
     if {$count < $::stack_top_index} {
         return [list "LayerCount $count is below $::stack_top"]
     }
-    lassign [rcx_sections $text] head sections tail
-    set metals {}
-    foreach section $sections {
-        lappend metals [lindex [rcx_section_levels [string trim [lindex $section 0]]] 0]
-    }
+    set metals [lsort -unique -integer [lmap {line level} [regexp -all -line -inline {^Metal\s+(\d+)} $text] {set level}]]
     set findings {}
     for {set level 1} {$level <= $::stack_top_index} {incr level} {
         if {$level ni $metals} {
@@ -531,13 +488,7 @@ proc check_file {path} {
 }
 
 proc platform_files {folder} {
-    set files [list \
-        $folder/config.mk \
-        $folder/setRC.tcl \
-        $folder/openRoad/make_tracks.tcl \
-        $folder/rcx_patterns.rules \
-        $folder/KLayout/asap7.lyt \
-        $folder/KLayout/asap7.lyp]
+    set files [lmap relative $::kit_files { expr {$relative eq $::tech_lef ? [continue] : "$folder/$relative"} }]
     lappend files {*}[lsort [glob -nocomplain -directory $folder/lef *.lef]]
     lappend files {*}[glob -nocomplain -directory $folder *.map]
     return $files
@@ -582,7 +533,7 @@ proc apply_strip {folder relative strip argument} {
 }
 
 proc build_platform {kit out} {
-    set tech_lef lef/asap7_tech_1x_201209.lef
+    set tech_lef $::tech_lef
     set blocks [lef_blocks [split [read_text $kit/$tech_lef] "\n"]]
     set removed_layers [layers_above_top $blocks]
     foreach name $removed_layers {
@@ -596,7 +547,7 @@ proc build_platform {kit out} {
     file delete -force $staging
     file mkdir $staging
     foreach entry [glob -directory $kit -tails *] {
-        # the OpenLane set-up is not read by this flow
+        # The OpenLane set-up is left out. ORFS does not read it, and it names M8 and M9.
         if {$entry ne "openlane"} {
             file copy $kit/$entry $staging/$entry
         }
@@ -625,6 +576,7 @@ proc build_platform {kit out} {
     puts "removed [llength $::removed_items] items, listed in $out/removed.txt"
 
     if {[check_paths [list $staging]] != 0} {
+        puts "stack_setup: the copy fails its check and is left in $staging"
         return 1
     }
     file delete -force $out
@@ -632,37 +584,82 @@ proc build_platform {kit out} {
     return 0
 }
 
-proc usage {} {
-    puts stderr "usage: tclsh stack_setup.tcl \[--kit FOLDER\] \[--out FOLDER\]"
-    puts stderr "       tclsh stack_setup.tcl --check FILE_OR_FOLDER ..."
+proc usage {channel} {
+    puts $channel "usage: tclsh stack_setup.tcl --out FOLDER \[--kit FOLDER\]"
+    puts $channel "       tclsh stack_setup.tcl --check FILE_OR_FOLDER ..."
+    puts $channel ""
+    puts $channel "Writes to FOLDER a copy of the ASAP7 platform FOLDER (default \$FLOW_HOME/platforms/asap7) that"
+    puts $channel "ends at $::stack_top, and checks it. --check checks platform copies or single files of one."
+    puts $channel "Exit status: 0 done or clean, 1 the check fails, 2 a usage or input error."
+}
+
+proc fail_usage {message} {
+    puts stderr "stack_setup: $message"
+    usage stderr
     return 2
 }
 
+proc inside {path folder} {
+    expr {$path eq $folder || [string first "$folder/" $path] == 0}
+}
+
 proc main {arguments} {
+    if {[lindex $arguments 0] in {-h --help}} {
+        usage stdout
+        return 0
+    }
     if {[lindex $arguments 0] eq "--check"} {
         set paths [lrange $arguments 1 end]
         if {$paths eq {}} {
-            return [usage]
+            return [fail_usage "--check needs at least one file or folder"]
         }
         return [check_paths $paths]
     }
+
     set kit {}
     if {[info exists ::env(FLOW_HOME)]} {
         set kit $::env(FLOW_HOME)/platforms/asap7
     }
-    set out build/platform/asap7_m7
-    foreach {option value} $arguments {
-        switch -- $option {
-            --kit {set kit $value}
-            --out {set out $value}
-            default {return [usage]}
+    set out {}
+    while {[llength $arguments] > 0} {
+        set arguments [lassign $arguments option]
+        if {$option ni {--kit --out}} {
+            return [fail_usage "unknown argument '$option'"]
         }
+        if {[llength $arguments] == 0 || [string match -* [lindex $arguments 0]]} {
+            return [fail_usage "$option needs a folder"]
+        }
+        set arguments [lassign $arguments value]
+        set [string range $option 2 end] $value
     }
-    if {$kit eq {} || ![file isdirectory $kit]} {
-        puts stderr "stack_setup: no kit folder (set FLOW_HOME or give --kit)"
+    if {$out eq {}} {
+        return [fail_usage "no output folder, give --out"]
+    }
+    if {$kit eq {}} {
+        return [fail_usage "no kit folder, give --kit or set FLOW_HOME"]
+    }
+
+    set kit [file normalize $kit]
+    set out [file normalize $out]
+    if {![file isdirectory $kit]} {
+        puts stderr "stack_setup: the kit folder $kit does not exist"
         return 2
     }
-    return [build_platform [file normalize $kit] [file normalize $out]]
+    set missing [lmap relative $::kit_files { expr {[file isfile $kit/$relative] ? [continue] : $relative} }]
+    if {$missing ne {}} {
+        puts stderr "stack_setup: $kit is not an ASAP7 platform, it lacks [join $missing {, }]"
+        return 2
+    }
+    if {[inside $out $kit] || [inside $kit $out]} {
+        puts stderr "stack_setup: the output folder $out overlaps the kit folder $kit"
+        return 2
+    }
+    if {[file exists $out] && ![file isfile $out/removed.txt]
+            && (![file isdirectory $out] || [glob -nocomplain -directory $out *] ne {})} {
+        puts stderr "stack_setup: $out exists and is no platform copy (it has no removed.txt), so it is left as it is"
+        return 2
+    }
+    return [build_platform $kit $out]
 }
 
 if {[info exists argv0] && [file normalize $argv0] eq [file normalize [info script]]} {

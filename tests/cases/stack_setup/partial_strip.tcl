@@ -1,4 +1,5 @@
-# removing M8, V7, V8 and M9 alone leaves V9, Pad and vias that name M9
+# removing M8, V7, V8 and M9 alone leaves V9, Pad and vias that name M9, and the kit's cut layers have
+# no resistance
 
 lassign $argv kit_lef out_lef
 if {$out_lef eq {}} {
@@ -31,6 +32,7 @@ foreach expected {
     "ROUTING layer Pad above M7"
     "VIA VIA9Pad names M9"
     "VIARULE Pad_M9 names M9"
+    "CUT layer V1 has no RESISTANCE"
 } {
     if {$expected ni $findings} {
         lappend missed $expected
