@@ -62,6 +62,8 @@ cells and macros over the core, as the floorplan check does.
                           a4bff1368e22
    signoff-3  2026-12-21  c1caf5a,          48        sign-off    +68.6     0         +4.8      n/a       0      17,632      50.2%        0.4%
                           a4bff1368e22
+   extract-1  2026-12-21  061a568,          48        finish      +38.6     0         +10.0     2         0      17,632      50.2%        0.4%
+                          a4bff1368e22
    =========  ==========  ================  ========  ==========  ========  ========  ========  ========  =====  ==========  ===========  ======
 
 Records:
@@ -79,6 +81,8 @@ Records:
 * :doc:`signoff-2`: the whole sign-off of route-4, every check passing on
   its items
 * :doc:`signoff-3`: the same with the pending list empty, ``SIGNOFF PASS``
+* :doc:`extract-1`: route-4 again, with the final SPEF and the clock report
+  in agreement with sign-off's extraction
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
 --record``) from the last whole run, and its ``record`` check compares each
