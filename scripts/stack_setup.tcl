@@ -8,6 +8,11 @@ set upper_words {\m(M(8|9|[1-9][0-9]+)|V(7|8|9|[1-9][0-9]+)|Pad)\M}
 # GDS layer numbers of V7, M8, V8, M9 and V9 in the kit's layer map
 set upper_gds {75 80 85 90 95}
 
+# kit files that the copy rewrites or checks
+set tech_lef lef/asap7_tech_1x_201209.lef
+set kit_files [list $tech_lef setRC.tcl openRoad/make_tracks.tcl KLayout/asap7.lyt KLayout/asap7.lyp \
+    rcx_patterns.rules config.mk]
+
 proc read_text {path} {
     set channel [open $path r]
     set text [read $channel]
@@ -45,13 +50,16 @@ proc lef_blocks {lines} {
                 set open_start $index
                 set open_type {}
                 set open_refs {}
+                set open_resistance 0
             }
         } elseif {[regexp {^\s*END\s+(\S+)\s*$} $bare -> name] && $name eq $open_name} {
             lappend blocks [dict create kind $open_kind name $open_name start $open_start end $index \
-                type $open_type refs $open_refs]
+                type $open_type refs $open_refs resistance $open_resistance]
             set open_kind {}
         } elseif {$open_kind eq "LAYER" && $open_type eq {} && [regexp {^\s*TYPE\s+(\S+)\s*;} $bare -> type]} {
             set open_type $type
+        } elseif {$open_kind eq "LAYER" && [regexp {^\s*RESISTANCE\s} $bare]} {
+            set open_resistance 1
         } elseif {$open_kind ne "LAYER" && [regexp {^\s*LAYER\s+(\S+)\s*;} $bare -> name]} {
             lappend open_refs $name
         }
@@ -216,98 +224,33 @@ proc strip_lyp {text removed_layers} {
     return [list $result $removed]
 }
 
-# extraction rules
+# via resistance
 
-proc rcx_sections {text} {
+# setRC.tcl gives each via layer's resistance in the kit's Liberty unit, kilo-ohms per cut.
+proc via_resistances {text} {
+    set values {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*set_layer_rc\s+.*-via\s+(\S+)\s+.*-resistance\s+(\S+)} [strip_comment $line] -> name value]} {
+            dict set values $name [expr {$value * 1000.0}]
+        }
+    }
+    return $values
+}
+
+proc add_cut_resistance {text resistances} {
     set lines [split $text "\n"]
-    set head {}
-    set sections {}
-    set current {}
-    set tail {}
-    foreach line $lines {
-        if {[regexp {^Metal\s+\d+} $line]} {
-            if {$current ne {}} {
-                lappend sections $current
-            }
-            set current [list $line]
-        } elseif {[regexp {^END DensityModel} $line]} {
-            if {$current ne {}} {
-                lappend sections $current
-            }
-            set current {}
-            lappend tail $line
-        } elseif {$tail ne {}} {
-            lappend tail $line
-        } elseif {$current ne {}} {
-            lappend current $line
-        } else {
-            lappend head $line
+    set added {}
+    foreach block [lreverse [lef_blocks $lines]] {
+        set name [dict get $block name]
+        if {[dict get $block kind] ne "LAYER" || [dict get $block type] ne "CUT" || [dict get $block resistance]
+                || ![dict exists $resistances $name]} {
+            continue
         }
+        set ohms [format %g [dict get $resistances $name]]
+        set lines [linsert $lines [dict get $block end] "  RESISTANCE $ohms ;"]
+        lappend added "LAYER $name RESISTANCE $ohms"
     }
-    if {$current ne {}} {
-        lappend sections $current
-    }
-    return [list $head $sections $tail]
-}
-
-proc rcx_section_levels {header} {
-    set words [lrange $header 1 end]
-    set levels [list [lindex $words 0]]
-    foreach {keyword level} [lrange $words 1 end] {
-        if {$keyword in {UNDER DIAGUNDER} && [string is integer -strict $level]} {
-            lappend levels $level
-        }
-    }
-    return $levels
-}
-
-proc strip_rcx {text top_index} {
-    lassign [rcx_sections $text] head sections tail
-    set removed {}
-    set kept {}
-    foreach section $sections {
-        set header [lindex $section 0]
-        set drop 0
-        foreach level [rcx_section_levels $header] {
-            if {$level > $top_index} {
-                set drop 1
-            }
-        }
-        if {$drop} {
-            lappend removed [string trim $header]
-        } else {
-            lappend kept $section
-        }
-    }
-
-    # the new top metal gets the empty coupling tables that the rules give the last metal
-    set result {}
-    set count [llength $kept]
-    for {set i 0} {$i < $count} {incr i} {
-        set section [lindex $kept $i]
-        set header [string trim [lindex $section 0]]
-        if {[regexp "^Metal $top_index (UNDER|DIAGUNDER|OVERUNDER)\$" $header -> kind]} {
-            if {$kind eq "OVERUNDER"} {
-                lappend removed $header
-                continue
-            }
-            set section [list "Metal $top_index $kind" "WIDTH Table 0 entries: " ""]
-        }
-        lappend result $section
-    }
-
-    set lines {}
-    foreach line $head {
-        if {[regexp {^LayerCount\s+\d+} $line]} {
-            set line "LayerCount $top_index"
-        }
-        lappend lines $line
-    }
-    foreach section $result {
-        lappend lines {*}$section
-    }
-    lappend lines {*}$tail
-    return [list [join $lines "\n"] $removed]
+    return [list [join $lines "\n"] [lreverse $added]]
 }
 
 # platform config
@@ -368,7 +311,16 @@ proc check_lef {text} {
     }
     set top_seen 0
     set last_routing {}
+    set resistance {}
+    foreach block $blocks {
+        if {[dict get $block kind] eq "LAYER"} {
+            dict set resistance [dict get $block name] [dict get $block resistance]
+        }
+    }
     foreach {name type} $stack {
+        if {$type eq "CUT" && $last_routing ne {} && ![dict get $resistance $name]} {
+            lappend findings "CUT layer $name has no RESISTANCE"
+        }
         if {$top_seen} {
             lappend findings "$type layer $name above $::stack_top"
         }
@@ -478,31 +430,20 @@ proc check_lyp {text} {
     return $findings
 }
 
+# The rules are the kit's own and go above the stack, but must cover every metal up to its top.
 proc check_rcx {text} {
-    set findings {}
     if {![regexp -line {^LayerCount\s+(\d+)} $text -> count]} {
         return [list "no LayerCount"]
     }
-    if {$count != $::stack_top_index} {
-        lappend findings "LayerCount $count"
+    if {$count < $::stack_top_index} {
+        return [list "LayerCount $count is below $::stack_top"]
     }
-    lassign [rcx_sections $text] head sections tail
-    set has_top 0
-    foreach section $sections {
-        set header [string trim [lindex $section 0]]
-        set levels [rcx_section_levels $header]
-        if {[lindex $levels 0] == $::stack_top_index} {
-            set has_top 1
+    set metals [lsort -unique -integer [lmap {line level} [regexp -all -line -inline {^Metal\s+(\d+)} $text] {set level}]]
+    set findings {}
+    for {set level 1} {$level <= $::stack_top_index} {incr level} {
+        if {$level ni $metals} {
+            lappend findings "no rules for Metal $level"
         }
-        foreach level $levels {
-            if {$level > $::stack_top_index} {
-                lappend findings "section $header"
-                break
-            }
-        }
-    }
-    if {!$has_top} {
-        lappend findings "no rules for Metal $::stack_top_index"
     }
     return $findings
 }
@@ -547,13 +488,7 @@ proc check_file {path} {
 }
 
 proc platform_files {folder} {
-    set files [list \
-        $folder/config.mk \
-        $folder/setRC.tcl \
-        $folder/openRoad/make_tracks.tcl \
-        $folder/rcx_patterns.rules \
-        $folder/KLayout/asap7.lyt \
-        $folder/KLayout/asap7.lyp]
+    set files [lmap relative $::kit_files { expr {$relative eq $::tech_lef ? [continue] : "$folder/$relative"} }]
     lappend files {*}[lsort [glob -nocomplain -directory $folder/lef *.lef]]
     lappend files {*}[glob -nocomplain -directory $folder *.map]
     return $files
@@ -598,7 +533,7 @@ proc apply_strip {folder relative strip argument} {
 }
 
 proc build_platform {kit out} {
-    set tech_lef lef/asap7_tech_1x_201209.lef
+    set tech_lef $::tech_lef
     set blocks [lef_blocks [split [read_text $kit/$tech_lef] "\n"]]
     set removed_layers [layers_above_top $blocks]
     foreach name $removed_layers {
@@ -612,7 +547,7 @@ proc build_platform {kit out} {
     file delete -force $staging
     file mkdir $staging
     foreach entry [glob -directory $kit -tails *] {
-        # the OpenLane set-up is not read by this flow
+        # The OpenLane set-up is left out. ORFS does not read it, and it names M8 and M9.
         if {$entry ne "openlane"} {
             file copy $kit/$entry $staging/$entry
         }
@@ -624,12 +559,24 @@ proc build_platform {kit out} {
     apply_strip $staging openRoad/make_tracks.tcl strip_tracks $removed_layers
     apply_strip $staging KLayout/asap7.lyt strip_lyt $removed_layers
     apply_strip $staging KLayout/asap7.lyp strip_lyp $removed_layers
-    apply_strip $staging rcx_patterns.rules strip_rcx $::stack_top_index
     apply_strip $staging config.mk strip_config $removed_layers
+
+    # The extraction rules are kept whole, as sign-off reads them. A copy rewritten to end at M7 raised
+    # the extracted capacitance by 7%, and by 9% on clock nets.
+    set ::added_items {}
+    set resistances [via_resistances [read_text $staging/setRC.tcl]]
+    lassign [add_cut_resistance [read_text $staging/$tech_lef] $resistances] text added
+    write_text $staging/$tech_lef $text
+    foreach item $added {
+        lappend ::added_items "$tech_lef: $item"
+    }
     write_text $staging/removed.txt "[join $::removed_items \n]\n"
+    write_text $staging/added.txt "[join $::added_items \n]\n"
+    puts "added [llength $::added_items] items, listed in $out/added.txt"
     puts "removed [llength $::removed_items] items, listed in $out/removed.txt"
 
     if {[check_paths [list $staging]] != 0} {
+        puts "stack_setup: the copy fails its check and is left in $staging"
         return 1
     }
     file delete -force $out
@@ -637,37 +584,82 @@ proc build_platform {kit out} {
     return 0
 }
 
-proc usage {} {
-    puts stderr "usage: tclsh stack_setup.tcl \[--kit FOLDER\] \[--out FOLDER\]"
-    puts stderr "       tclsh stack_setup.tcl --check FILE_OR_FOLDER ..."
+proc usage {channel} {
+    puts $channel "usage: tclsh stack_setup.tcl --out FOLDER \[--kit FOLDER\]"
+    puts $channel "       tclsh stack_setup.tcl --check FILE_OR_FOLDER ..."
+    puts $channel ""
+    puts $channel "Writes to FOLDER a copy of the ASAP7 platform FOLDER (default \$FLOW_HOME/platforms/asap7) that"
+    puts $channel "ends at $::stack_top, and checks it. --check checks platform copies or single files of one."
+    puts $channel "Exit status: 0 done or clean, 1 the check fails, 2 a usage or input error."
+}
+
+proc fail_usage {message} {
+    puts stderr "stack_setup: $message"
+    usage stderr
     return 2
 }
 
+proc inside {path folder} {
+    expr {$path eq $folder || [string first "$folder/" $path] == 0}
+}
+
 proc main {arguments} {
+    if {[lindex $arguments 0] in {-h --help}} {
+        usage stdout
+        return 0
+    }
     if {[lindex $arguments 0] eq "--check"} {
         set paths [lrange $arguments 1 end]
         if {$paths eq {}} {
-            return [usage]
+            return [fail_usage "--check needs at least one file or folder"]
         }
         return [check_paths $paths]
     }
+
     set kit {}
     if {[info exists ::env(FLOW_HOME)]} {
         set kit $::env(FLOW_HOME)/platforms/asap7
     }
-    set out build/platform/asap7_m7
-    foreach {option value} $arguments {
-        switch -- $option {
-            --kit {set kit $value}
-            --out {set out $value}
-            default {return [usage]}
+    set out {}
+    while {[llength $arguments] > 0} {
+        set arguments [lassign $arguments option]
+        if {$option ni {--kit --out}} {
+            return [fail_usage "unknown argument '$option'"]
         }
+        if {[llength $arguments] == 0 || [string match -* [lindex $arguments 0]]} {
+            return [fail_usage "$option needs a folder"]
+        }
+        set arguments [lassign $arguments value]
+        set [string range $option 2 end] $value
     }
-    if {$kit eq {} || ![file isdirectory $kit]} {
-        puts stderr "stack_setup: no kit folder (set FLOW_HOME or give --kit)"
+    if {$out eq {}} {
+        return [fail_usage "no output folder, give --out"]
+    }
+    if {$kit eq {}} {
+        return [fail_usage "no kit folder, give --kit or set FLOW_HOME"]
+    }
+
+    set kit [file normalize $kit]
+    set out [file normalize $out]
+    if {![file isdirectory $kit]} {
+        puts stderr "stack_setup: the kit folder $kit does not exist"
         return 2
     }
-    return [build_platform [file normalize $kit] [file normalize $out]]
+    set missing [lmap relative $::kit_files { expr {[file isfile $kit/$relative] ? [continue] : $relative} }]
+    if {$missing ne {}} {
+        puts stderr "stack_setup: $kit is not an ASAP7 platform, it lacks [join $missing {, }]"
+        return 2
+    }
+    if {[inside $out $kit] || [inside $kit $out]} {
+        puts stderr "stack_setup: the output folder $out overlaps the kit folder $kit"
+        return 2
+    }
+    if {[file exists $out] && ![file isfile $out/removed.txt]
+            && (![file isdirectory $out] || [glob -nocomplain -directory $out *] ne {})} {
+        puts stderr "stack_setup: $out exists and is no platform copy (it has no removed.txt), so it is left as it is"
+        return 2
+    }
+    return [build_platform $kit $out]
 }
 
 if {[info exists argv0] && [file normalize $argv0] eq [file normalize [info script]]} {
