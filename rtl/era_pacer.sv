@@ -37,10 +37,10 @@ module era_pacer #(
   localparam logic [5:0] LAST_CHANNEL = 6'(CHANNELS - 1);
   localparam logic [7:0] MAX_DISTANCE = 8'd252;
 
-  // per-channel registers
-  logic [15:0] rate [CHANNELS];
-  logic [15:0] recip [CHANNELS];
-  logic [15:0] allowance [CHANNELS];
+  // per-channel registers; the tables read by channel number have all 64 entries
+  logic [15:0] rate [64];
+  logic [15:0] recip [64];
+  logic [15:0] allowance [64];
   logic [24:0] credit [CHANNELS];
   logic [7:0]  stamp [CHANNELS];
   logic [CHANNELS-1:0] paced;
@@ -210,7 +210,8 @@ module era_pacer #(
     end else if (burst_addr) begin
       read_data[15:0] = port_allowance;
     end else if (status_addr) begin
-      read_data[10] = !ok[cfg_channel];
+      // credit_ok rather than ok, which has no bit past the last channel
+      read_data[10] = !credit_ok[cfg_channel];
     end
   end
 
@@ -382,6 +383,15 @@ module era_pacer #(
                     || (s4_hit && s4_blocked);
       end
     end
+  end
+
+  // no channel at or above CHANNELS reaches the port read; its entries repeat
+  // those 16 lower, so that the read is defined for every index and its
+  // multiplexer stays as small as one of CHANNELS entries
+  for (genvar c = CHANNELS; c < 64; c++) begin : g_absent
+    assign rate[c] = rate[c-16];
+    assign recip[c] = recip[c-16];
+    assign allowance[c] = allowance[c-16];
   end
 
   always_comb begin

@@ -133,6 +133,7 @@ module era_queues #(
   logic [4:0]  acct_free_held_q;
   logic [6:0]  bin_q [BINS];
   logic [6:0]  bin_next [BINS];
+  logic [6:0]  bin_read [16];
   logic [3:0]  guarantee_q;
   logic [4:0]  level_q;
   logic [4:0]  level_next;
@@ -577,6 +578,15 @@ module era_queues #(
     end
   end
 
+  // a 4-bit guarantee can name bin 15, which does not exist and reads as
+  // empty; a step never takes it
+  always_comb begin
+    for (int b = 0; b < BINS; b++) begin
+      bin_read[b] = bin_q[b];
+    end
+    bin_read[15] = '0;
+  end
+
   assign step_up = guarantee_q < pool_guarantee;
   assign step_down = guarantee_q > pool_guarantee;
 
@@ -595,10 +605,10 @@ module era_queues #(
       unreserved_next = unreserved_next + 11'sd1;
     end
     if (step_up) begin
-      unreserved_next = unreserved_next - $signed({4'd0, bin_q[guarantee_q]});
+      unreserved_next = unreserved_next - $signed({4'd0, bin_read[guarantee_q]});
     end
     if (step_down) begin
-      unreserved_next = unreserved_next + $signed({4'd0, bin_q[guarantee_q - 4'd1]});
+      unreserved_next = unreserved_next + $signed({4'd0, bin_read[guarantee_q - 4'd1]});
     end
   end
 
