@@ -128,8 +128,9 @@ $(STAMPS)/place.done: $(STAMPS)/place.inputs $(call unless_present,$(RESULTS)/3_
 	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
 	touch $@
 
-# clock trees, the SRAM clock pins on buffers of the register tree, and repair against the built trees
-CTS_HOOKS = flow/cts_prepare.tcl flow/cts_repair.tcl
+# clock trees, the SRAM clock pins on buffers of the register tree, the scan chains in tree order, and
+# repair against the built trees
+CTS_HOOKS = flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_reorder.tcl
 
 cts: $(STAMPS)/cts.done
 

@@ -130,10 +130,14 @@ read_sdc $::env(CTS_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# scan chains in the order of the built tree, which needs the clock arrivals
+source [file join [file dirname [info script]] scan_reorder.tcl]
+estimate_parasitics -placement
+
 # setup at the slow corner, hold at the fast one
-# Most hold repair is on scan shift paths between gated and free branches of the tree. The platform bars
-# the HB delay cells with every *xp* cell, and BUFx2 alone took twice as many cells, so they are freed
-# for this repair only. Setup repair mends hold as it goes, so they are freed for both passes.
+# The platform bars the HB delay cells with every *xp* cell, and BUFx2 alone took twice as many cells,
+# so they are freed for this repair only. Setup repair mends hold as it goes, so they are freed for
+# both passes.
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L}]
 repair_timing_helper -setup
 repair_timing_helper -hold
