@@ -183,9 +183,22 @@ an enable: each channel's queue and pacer state, the ingress beat registers,
 the read registers, the packer's FIFO and output stage, the calendar and the
 register file. Their test enable is ``scan_en``. Full scan uses the kit's SDFH
 flops, swapped in after the floorplan and stitched by location after global
-placement. Chains stay within one clock domain, end on no synchronizer's first
-stage, and hold at most 360 flops, so that flops added by an ECO still fit
-under the limit of 400.
+placement. Once the clock tree is built, the flops of each chain are ordered
+again so that consecutive flops share a leaf buffer or a clock gate wherever
+the chain allows. Chains stay within one clock domain, end on no
+synchronizer's first stage, and hold at most 360 flops, so that flops added by
+an ECO still fit under the limit of 400.
+
+``scan_en`` is static within a test pattern. The tester changes it only
+between shift and capture, either with both clocks stopped or, at the 10 ns
+test rate, no sooner than 2 ns after a rising edge of either clock and no
+later than 3 ns before the next one. Inside the block it must reach every scan
+flop and clock gate within 2 ns. The latest clock arrival at any register plus
+its hold time is under 0.4 ns, so no register can take a change at the edge
+that it follows, and ``scan_en`` has no hold requirement. The sign-off modes
+hold it constant (0 in functional mode, 1 in shift mode). The layout flow
+times only its 2 ns settling, and builds its buffer tree for slew,
+capacitance and fanout.
 
 Floorplan and power grid
 ------------------------
