@@ -192,12 +192,12 @@ an ECO still fit under the limit of 400.
 ``scan_en`` is static within a test pattern. The tester changes it only
 between shift and capture, either with both clocks stopped or, at the 10 ns
 test rate, no sooner than 2 ns after a rising edge of either clock and no
-later than 3 ns before the next one. Inside the block it must reach every scan
-flop and clock gate within 2 ns. The latest clock arrival at any register plus
+later than 4 ns before the next one. Inside the block it must reach every scan
+flop and clock gate within 3 ns. The latest clock arrival at any register plus
 its hold time is under 0.4 ns, so no register can take a change at the edge
 that it follows, and ``scan_en`` has no hold requirement. The sign-off modes
 hold it constant (0 in functional mode, 1 in shift mode). The layout flow
-times only its 2 ns settling, and builds its buffer tree for slew,
+times only its 3 ns settling, and builds its buffer tree for slew,
 capacitance and fanout.
 
 Floorplan and power grid
