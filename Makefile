@@ -300,6 +300,7 @@ clean:
 include tools/eqcheck.mk
 include flow/checks.mk
 include flow/correlate.mk
+include flow/hold.mk
 include flow/scan_checks.mk
 include flow/views.mk
 include flow/pictures.mk
