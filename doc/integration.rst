@@ -340,8 +340,12 @@ section on macro views and estimates gives what each rests on.
 Stack set-up script
 -------------------
 
-This section will describe ``scripts/stack_setup.tcl``, which removes every
-layer above M7 from a copy of the platform, and its use at the top.
+``scripts/stack_setup.tcl`` writes the copy of the ASAP7 platform that ends
+at M7, which the flow and sign-off read. It names no block, takes the kit and
+an output folder as arguments, and checks the copy before putting it in
+place. The top and the neighbouring blocks run it as it stands. The document
+"Metal stack set-up" gives what it removes and keeps, how the copy is
+checked and how its failing cases run in CI.
 
 Rebuilding the views
 --------------------

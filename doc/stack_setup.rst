@@ -1,8 +1,8 @@
 Metal stack set-up
 ==================
 
-The block is routed on M2 to M7 and has no shape above M7, so that the top
-can route over it on M8 and M9. ``scripts/stack_setup.tcl`` writes a copy of
+The product's metal stack ends at M7, so the block is routed on M2 to M7
+and has no shape above it. ``scripts/stack_setup.tcl`` writes a copy of
 the ASAP7 platform that ends at M7, and the flow, synthesis and sign-off read
 only that copy (``PLATFORM_DIR`` and the sign-off configuration's
 ``[platform]`` LEF files). The script is plain Tcl and names no block, so
