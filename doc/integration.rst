@@ -178,9 +178,14 @@ clock domain.
 A full shift takes 347 cycles. Both clocks run at 10 ns in scan shift
 mode.
 
-The timing of ``scan_en`` that the top must meet is given in the
-specification's section on scan. This section will state the top's side of
-it.
+``scan_en`` is static within a test pattern and has no hold requirement.
+The top changes it only between shift and capture, with both clocks stopped
+or, at the 10 ns test rate, no sooner than 2 ns after a rising edge of either
+clock and no later than 4 ns before the next one, because the block's own
+tree takes up to 3 ns to reach every scan flop and clock gate (the
+specification, Test). The timing views hold it constant in each mode, so the
+top times its own ``scan_en`` path to the pin against that window and not
+against the Liberty arcs.
 
 Timing abstract
 ---------------
