@@ -56,6 +56,10 @@ export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
 
 # placement
+# At the platform's 0.60 the logic packed into the middle of the core, near the derated routing capacity
+# everywhere, while the strips beside the macro rows stayed empty. 0.50 spreads it over about four
+# fifths of the free area (the cells fill 39% of it).
+export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(DESIGN_DIR)/port_buffers.tcl
 
