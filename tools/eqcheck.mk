@@ -34,3 +34,8 @@ eqcheck:
 	  > $(EQCHECK_DIR)/job.yaml
 	cd $$(realpath $(EQCHECK_DIR)) && { $(EQCHECK) --config job.yaml > out/eqcheck.out 2>&1; status=$$?; \
 	  grep -h "Verdict" out/eqcheck.out || tail -20 out/eqcheck.out; exit $$status; }
+
+# the same proof on the final netlist, run with the sign-off
+.PHONY: eqcheck-final
+eqcheck-final:
+	$(MAKE) --no-print-directory eqcheck EQCHECK_DB=$(RESULTS)/6_final.odb EQCHECK_DIR=build/eqcheck_final
