@@ -254,7 +254,8 @@ SIGNOFF_ARGS ?=
 # the whole sign-off run, then the project's own checks of the final layout; each runs whatever
 # failed before it, and the last line counts them
 SIGNOFF_OWN_CHECKS = check-gds-layers power-sources final-floorplan scan-shift test-scan-shift four-state \
-                     four-state-netlist views test-views
+                     four-state-netlist eqcheck-final views test-views compare-views test-compare-views \
+                     hold-cells correlate
 
 signoff: $(STAMPS)/finish.done
 	@status=0; \
@@ -262,7 +263,7 @@ signoff: $(STAMPS)/finish.done
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=final || status=1; \
 	passed=0; failed=0; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  if $(MAKE) --no-print-directory $$check CORRELATE_SIGNOFF=build/signoff/brenta_era; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); status=1; echo "FAIL $$check"; fi; \
 	done; \
 	echo "own checks: $$passed passed, $$failed failed"; \
