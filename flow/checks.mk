@@ -51,7 +51,7 @@ test-check-floorplan: $(STAMPS)/platform.done
 # gpl step, which would leave an old DEF in place.
 CI_FUNCTION_STEPS = function
 CI_SIM_STEPS = four-state test-four-state test-check-gds-layers test-correlate
-CI_PLACED_STEPS = test-check-place eqcheck check-floorplan test-stack test-check-floorplan
+CI_PLACED_STEPS = test-check-place eqcheck check-floorplan test-stack test-check-floorplan test-hold-cells
 CI_STEPS = $(CI_FUNCTION_STEPS) $(CI_SIM_STEPS) gpl early $(CI_PLACED_STEPS)
 
 # Six jobs is the most that either sign-off run starts at once on this design (six timing runs early,
