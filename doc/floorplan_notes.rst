@@ -36,7 +36,10 @@ sites (0.054 um) and rows (0.27 um) the core is 309.096 x 193.050 um.
 
 The die adds a margin of about 1.03 um on the west and east and 1.08 um on
 the south and north, which the M7 straps cross to reach the block edges. Its
-area stays under the specification's die-area limit of 60,750 um2. The
+area stays under the specification's die-area limit of 60,750 um2. Both
+boxes are fixed in the flow settings (``DIE_AREA`` and ``CORE_AREA``), so
+that a change of the netlist no longer moves the outline, the straps or the
+IR source points, and the floorplan check holds the built boxes to them. The
 final utilization is higher than the placed one because the clock trees
 and hold repair add about 1,230 um2 of cells.
 
