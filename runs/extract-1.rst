@@ -91,8 +91,8 @@ sign-off's figures of route-4 (signoff-3):
    ==============================  ===========  ==========  ========  ======================
 
 Before the fix setup missed its aim by 14.7 ps. Sign-off's figures give no
-maximum latency. Its skew figure is the spread of latencies at SS, as the
-flow's is.
+maximum latency, and its skew figure matches the flow's spread of register
+latencies at SS.
 
 The setup slack that remains 5.5 ps apart is a timer difference, on the
 same SPEF. The flow's worst path runs from ``pcs_ready`` to
@@ -103,6 +103,15 @@ reads +67.9 ps in the flow.
 
 What was not checked
 --------------------
+
+``make so-timing`` on this layout (sign-off's timing checks alone, two jobs)
+did not finish. It passed ``slack``, ``electrical``, ``parasitics`` and
+``corners`` after 2,025 s, and was ended by a SIGTERM from outside the run
+(make's status 143) 2 hours 15 minutes in, during the shift-mode audit,
+before it wrote ``report.json``. Its setup and hold reports of the
+functional mode at SS and FF, and its ``SS.spef``, are byte for byte those
+of signoff-3, so the table above compares with signoff-3's ``report.json``.
+It was not run again.
 
 The final report of ``make finish`` (``6_report.log``) still times on the
 router's own extraction, and its slack is not the one to quote. Only the SS
