@@ -105,9 +105,20 @@ numbered S1 to S6.
      - Taps and SRAM hold buffers were missing from the instance count, and
        ``pcs_ready`` drives 521 register enables.
      - minor
-     - Carried in the budgets; ``pcs_ready`` reaches the output stage
-       through a buffer tree.
-     - first synthesis count; placed timing of the ``pcs_ready`` paths at SS
+     - Carried in the budgets. As built, ``pcs_ready`` is used within its
+       cycle in the packer: it frees the output register, enables its clock
+       gates, picks one of two cancel masks built ahead of it, kills held
+       words in a cycle without a transfer (one gate a slot) and sets
+       ``read_room`` for the read sequencer. It was kept there because
+       registering it would put a cycle between the transmit layer's ready
+       and the output register, which then needs a skid buffer of a whole
+       beat (512 data bits and eight control bits) to keep full throughput.
+       At SS after extraction its worst path (into
+       ``u_packer.plan_tail_eop_dead``) has +70.6 ps, 3.3 ps behind the
+       block's worst path (signoff-4); in route-4 it started the worst path,
+       into ``u_packer.read_room_q`` at +68.6 ps.
+     - first synthesis count; sign-off timing of the ``pcs_ready`` paths at
+       SS (signoff-4)
    * - R13
      - Charges still in flight when the picker stops could overflow the
        wheel's schedule buffer and leave a channel negative for good.
