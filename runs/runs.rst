@@ -15,7 +15,8 @@ hook's report on propagated clocks and estimated wires, and global and
 detailed routing rows the global-route report after its repair. The sign-off
 rows are the sign-off command's, on extracted parasitics: timing-1 on
 route-2 with the timing checks alone, signoff-1 on route-3 and signoff-2 and
-signoff-3 on route-4 with all of them.
+signoff-3 on route-4 with all of them, and timing-2 on hold-1 with the
+timing and crossings checks.
 Their DRC column gives the markers that the sign-off routing check counts.
 Setup is taken at the slow corner (SS) and hold at the fast corner (FF), in
 the functional mode. TNS is the sum over failing endpoints. Overflow is that of global
@@ -59,6 +60,10 @@ cells and macros over the core, as the floorplan check does.
                           a4bff1368e22
    signoff-3  2026-12-21  c1caf5a,          48        sign-off    +68.6     0         +4.8      n/a       0      17,632      50.2%        0.4%
                           a4bff1368e22
+   hold-1     2026-12-21  b66cf54,          48        finish      +57.7     0         +10.0     1         0      17,025      49.1%        0.7%
+                          a4bff1368e22
+   timing-2   2026-12-21  b66cf54,          48        sign-off    +87.3     0         +8.7      n/a       n/a    17,025      49.1%        0.7%
+                          a4bff1368e22                timing
    =========  ==========  ================  ========  ==========  ========  ========  ========  ========  =====  ==========  ===========  ======
 
 Records:
@@ -76,6 +81,9 @@ Records:
 * :doc:`signoff-2`: the whole sign-off of route-4, every check passing on
   its items
 * :doc:`signoff-3`: the same with the pending list empty, ``SIGNOFF PASS``
+* :doc:`hold-1`: scan chains ordered again after the clock tree, no hold
+  check on ``scan_en``, hold buffers from 14,061 to 5,560 (timing-2 is in
+  its record)
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
 --record``) from the last whole run, and its ``record`` check compares each
