@@ -136,10 +136,17 @@ final layout, against signoff-2 on route-4:
    hold, shift, FF      +4.8 ps    +8.7 ps
    ===================  =========  ========
 
+The run passed crossings (6 of 6 items), electrical (13 of 13), parasitics
+(3 of 3), corners (11 of 11) and slack (36 of 36). It was then ended from
+outside by a termination signal after 2 h 14 min, while the timing audits
+that report as clocks, sdc, constrained and exceptions were still running,
+so those have no verdict on this layout. The slacks above are the worst of
+each mode and corner in its setup and hold reports.
+
 The worst hold path is still a scan hop between two gates, from
 ``u_pacer.g_channel[0].stamp_q[7]`` to ``u_pacer.g_channel[3].credit_q[6]``,
-whose clock gates hang on the same leaf buffer. The crossings check passed
-on all six items, so no chain ends on a synchronizer's first stage.
+whose clock gates hang on the same leaf buffer. The crossings check finds
+no chain that ends on a synchronizer's first stage.
 
 Checks
 ------
