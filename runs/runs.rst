@@ -15,7 +15,8 @@ hook's report on propagated clocks and estimated wires, and global and
 detailed routing rows the global-route report after its repair. The sign-off
 rows are the sign-off command's, on extracted parasitics: timing-1 on
 route-2 with the timing checks alone, signoff-1 on route-3 and signoff-2 and
-signoff-3 on route-4 with all of them.
+signoff-3 on route-4 with all of them, and timing-2 on hold-1 with the
+timing and crossings checks.
 Their DRC column gives the markers that the sign-off routing check counts.
 Setup is taken at the slow corner (SS) and hold at the fast corner (FF), in
 the functional mode. Slack on paths through the macros rests on their
@@ -64,6 +65,10 @@ cells and macros over the core, as the floorplan check does.
                           a4bff1368e22
    extract-1  2026-12-21  061a568,          48        finish      +38.6     0         +10.0     2         0      17,632      50.2%        0.4%
                           a4bff1368e22
+   hold-1     2026-12-21  b66cf54,          48        finish      +57.7     0         +10.0     1         0      17,025      49.1%        0.7%
+                          a4bff1368e22
+   timing-2   2026-12-21  b66cf54,          48        sign-off    +87.3     0         +8.7      n/a       n/a    17,025      49.1%        0.7%
+                          a4bff1368e22                timing
    =========  ==========  ================  ========  ==========  ========  ========  ========  ========  =====  ==========  ===========  ======
 
 Records:
@@ -83,6 +88,9 @@ Records:
 * :doc:`signoff-3`: the same with the pending list empty, ``SIGNOFF PASS``
 * :doc:`extract-1`: route-4 again, with the final SPEF and the clock report
   in agreement with sign-off's extraction
+* :doc:`hold-1`: scan chains ordered again after the clock tree, no hold
+  check on ``scan_en``, hold buffers from 14,061 to 5,560 (timing-2 is in
+  its record)
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
 --record``) from the last whole run, and its ``record`` check compares each
