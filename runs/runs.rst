@@ -69,6 +69,13 @@ cells and macros over the core, as the floorplan check does.
                           a4bff1368e22
    timing-2   2026-12-21  b66cf54,          48        sign-off    +87.3     0         +8.7      n/a       n/a    17,025      49.1%        0.7%
                           a4bff1368e22                timing
+   grt-5      2026-12-21  0c006dd,          48        global      +43.6     0         +10.0     6         n/a    n/a         n/a          n/a
+                          d58fe6f4fc94                route
+   grt-6      2026-12-21  c507672 with      48        global      +56.6     0         +10.1     7         n/a    n/a         n/a          n/a
+                          density 0.55,               route
+                          d58fe6f4fc94
+   route-5    2026-12-21  458e57a,          48        finish      +44.2     0         +10.0     3         0      17,310      49.4%        0.6%
+                          d58fe6f4fc94
    =========  ==========  ================  ========  ==========  ========  ========  ========  ========  =====  ==========  ===========  ======
 
 Records:
@@ -88,6 +95,9 @@ Records:
 * :doc:`signoff-3`: the same with the pending list empty, ``SIGNOFF PASS``
 * :doc:`extract-1`: route-4 again, with the final SPEF and the clock report
   in agreement with sign-off's extraction
+* :doc:`route-5`: the defined RTL reads, port buffers at their pins, chains
+  in tree order and the fixed outline, placed at a density of 0.50 after
+  grt-5 and grt-6 overflowed at global route
 * :doc:`hold-1`: scan chains ordered again after the clock tree, no hold
   check on ``scan_en``, hold buffers from 14,061 to 5,560 (timing-2 is in
   its record)
