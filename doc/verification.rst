@@ -324,6 +324,30 @@ The interface gives no latency for ``ing_afull``, for the release of rows or
 for stopping picks after a register write. The testbench allows 8 cycles, 16
 cycles and 64 cycles for them.
 
+Equivalence
+-----------
+
+Two proofs hold the netlists to the RTL. The equivalence job (``make
+eqcheck``) proves the netlist of global placement equal to the RTL in CI, and
+``make eqcheck-final`` proves the final netlist of the layout in ``make
+signoff``, both with every x of the RTL taken as a free value, so that a
+netlist must agree whatever it holds. That needs every array read of the RTL
+to stay inside its array, which the pacer's tables and the queues' bins do
+since commit 2282f8a (at 48 channels a 6-bit channel number could read past
+the last entry).
+
+Sign-off's ``rtl`` check compares the final netlist register by register. In
+signoff-4 it proves all but 766 of its 68,522 compare points, and rests those
+on random runs. 616 of them lie behind the pacer's two multipliers
+(``s2_rate * s2_elapsed`` and ``s4_bytes * s4_recip_plus``), which synthesis
+restructures, and four behind the calendar's ``page_mod``. The other 146 (the
+pacer's candidate and stage-2 registers, ``cfg_rdata`` and a few accounting
+registers in the queues) change from run to run where their input logic is
+large, which points at the proof's effort per point. The cause of the stable
+undecided points in the queues (``unreserved_q``, ``pool_low_q``,
+``rs_units_q``, ``pool_head_q``) was not found. The whole-netlist proof of
+``make eqcheck-final`` covers all of them.
+
 Surviving mutants
 -----------------
 
