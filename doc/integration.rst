@@ -7,8 +7,8 @@ sends bursts to the transmit protocol layer on its east edge, and is reached
 by the register ring, the clocks, the resets and scan on its north edge. It
 uses metal up to M7, where the product's stack ends. This document gives
 what the chip needs to place, supply, time and test the two copies.
-The figures are those of route-4 and its sign-off signoff-2 (RTL of commit
-5095e1e), and they will follow the final run.
+The figures are those of the final layout route-5 and its sign-off
+signoff-4 (RTL of commit 2282f8a).
 
 Outline and placement
 ---------------------
@@ -101,11 +101,11 @@ own M7 straps continued across the north and south edges on the same x.
    item                         VDD          VSS
    ===========================  ===========  ===========
    limit, block and top         3% (21 mV)   3% (21 mV)
-   block, signoff-2             1.70%        1.69%
-                                (11.9 mV)    (11.8 mV)
-   left to the top              1.30%        1.31%
-                                (9.1 mV)     (9.2 mV)
-   current per copy             211.7 mA     211.7 mA
+   block, signoff-4             1.60%        1.68%
+                                (11.2 mV)    (11.7 mV)
+   left to the top              1.40%        1.32%
+                                (9.8 mV)     (9.3 mV)
+   current per copy             212.5 mA     212.5 mA
    ===========================  ===========  ===========
 
 The drop and the current rest on the assumed macro power and are estimates.
@@ -127,8 +127,8 @@ Clocks and resets
    ``ring_clk``  10        both        35, 8         ring node, chain 0
    ============  ========  ==========  ============  =========================
 
-The two clocks are asynchronous. In signoff-2 the mean clock latency of
-``core_clk`` at SS was 288 ps and the skew among the port registers 25.8
+The two clocks are asynchronous. In signoff-4 the mean clock latency of
+``core_clk`` at SS was 306.9 ps and the skew among the port registers 22.4
 ps. The top balances its own clock tree against the latency in the Liberty
 views.
 
@@ -164,7 +164,7 @@ The block holds 64 scan chains, each from ``scan_in[i]`` to
 ``scan_out[i]``, with ``scan_en`` common to all. Chains stay within one
 clock domain.
 
-.. table:: Scan chains (route-4)
+.. table:: Scan chains (route-5)
 
    ==========  ============  ===============================
    chain       clock         flops
@@ -220,7 +220,7 @@ Port nets
 The clock-to-output arcs leave out the delay of the output port's own net,
 from its last driver to the pin. Every port buffer therefore stands at its
 pin (placed there ahead of repair after global placement), and the 1 to 3 um
-of net left beyond it is worth at most 2.3 ps at SS. Before that change,
+of net left beyond it is worth at most 2.4 ps at SS. Before that change,
 buffers pulled toward the logic left nets of up to 250 um, and the arcs fell
 short by up to 108 ps at SS (``scan_out[1]``).
 
@@ -244,34 +244,34 @@ clock-to-output table.
 * Clock-to-output arcs are compared with the block without derates, and,
   scaled by the top's 0.95 and 1.05, with the derated block.
 
-The tolerance is 3 ps: the port net left beyond each buffer (up to 2.3 ps at
+The tolerance is 3 ps: the port net left beyond each buffer (up to 2.4 ps at
 SS) and the writer's rounding to 0.01 ps. It is under the smallest hold slack
 that sign-off measured at FF and under half of the hold uncertainty (8 ps).
 
-.. list-table:: Largest difference, Liberty less block, in ps (build of commit 53b6c93)
+.. list-table:: Largest difference, Liberty less block, in ps (route-5)
    :header-rows: 1
 
    * - arc
      - SS
      - FF
    * - setup
-     - +0.14
+     - +0.17
      - +0.08
    * - hold
+     - +0.00
      - +0.01
-     - -0.01
    * - clock-to-output, late
-     - -1.99
-     - -0.90
+     - -1.98
+     - -0.73
    * - clock-to-output, early
-     - -2.24
-     - -1.02
+     - -2.31
+     - -1.07
    * - late, times 1.05, against the derated block
-     - -2.09
-     - -0.94
+     - -2.08
+     - -0.77
    * - early, times 0.95, against the derated block
-     - -2.13
-     - -0.97
+     - -2.19
+     - -1.02
 
 The core scan inputs have no setup arc and no constrained setup path, since
 functional mode does not time their setup.
@@ -282,14 +282,15 @@ the SS one, against the block's SS timing, and every setup and hold arc fails.
 Parasitics
 ~~~~~~~~~~
 
-The SPEF files, and the timing abstract written from them, come from the
-router's extraction (OpenRCX's ``extract_parasitics``) with the platform's
-extraction rules. These hold one model with no corner scaling, so the three
-SPEF files carry the same resistance and capacitance, and the corners differ
-only in their cell libraries. The sign-off command extracts on its own, and
-reads about twice the flow's clock latency (288 against 152 ps at SS) with the
-same skew. The comparison reads whatever parasitics the views were written
-with, so it holds for either extraction.
+The SPEF files, and the timing abstract written from them, come from
+OpenROAD's extraction of the final DEF with the kit's extraction rules and
+the cut resistances that the stack set-up writes, the same extraction as
+the sign-off command's (``6_final.spef`` equals sign-off's SS file apart
+from its date line). The rules hold one model with no corner scaling, so the
+three SPEF files carry the same resistance and capacitance, and the corners
+differ only in their cell libraries. On route-5 the flow reads the same
+clock latency as sign-off at every corner (306.9 ps mean at SS) and the same
+setup slack (``make correlate``, signoff-4).
 
 Abstract LEF
 ------------

@@ -121,7 +121,7 @@ VIEW_COMPARE_OUTPUTS = core_clk:ing_ready core_clk:ing_afull[0] core_clk:ing_afu
 # 11.52 fF is a load index of every clock-to-output table, so no interpolation enters the comparison.
 VIEW_COMPARE_LOAD = 11.52
 # Port buffers stand at their pins, and the 1 to 3 um of port net beyond them, which the clock-to-output
-# arcs leave out, is worth up to 2.3 ps at SS. The tolerance takes that and no more.
+# arcs leave out, is worth up to 2.4 ps at SS. The tolerance takes that and no more.
 VIEW_COMPARE_TOLERANCE = 3
 VIEW_COMPARE = $(PYTHON_EXE) scripts/compare_timing_view.py --inputs "$(VIEW_COMPARE_INPUTS)" \
   --outputs "$(VIEW_COMPARE_OUTPUTS)" --tolerance $(VIEW_COMPARE_TOLERANCE) --early-derate 0.95 --late-derate 1.05

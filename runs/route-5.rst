@@ -109,7 +109,7 @@ Final layout
    ==============================  ==============  ==============
    synthesized cells               94,945          94,677
    placed cells                    115,573         108,362
-   cell area with taps             17,631.8 um2    17,310.4 um2
+   cell area                       17,631.8 um2    17,162.8 um2
    utilization                     50.2%           49.4%
    SLVT cells                      0.4%            0.6%
    routed wire                     1,164.8 mm      1,265.0 mm

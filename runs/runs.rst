@@ -15,7 +15,7 @@ hook's report on propagated clocks and estimated wires, and global and
 detailed routing rows the global-route report after its repair. The sign-off
 rows are the sign-off command's, on extracted parasitics: timing-1 on
 route-2 with the timing checks alone, signoff-1 on route-3 and signoff-2 and
-signoff-3 on route-4 with all of them, and timing-2 on hold-1 with the
+signoff-3 on route-4 and signoff-4 on route-5 with all of them, and timing-2 on hold-1 with the
 timing and crossings checks.
 Their DRC column gives the markers that the sign-off routing check counts.
 Setup is taken at the slow corner (SS) and hold at the fast corner (FF), in
@@ -74,7 +74,9 @@ cells and macros over the core, as the floorplan check does.
    grt-6      2026-12-21  c507672 with      48        global      +56.6     0         +10.1     7         n/a    n/a         n/a          n/a
                           density 0.55,               route
                           d58fe6f4fc94
-   route-5    2026-12-21  458e57a,          48        finish      +44.2     0         +10.0     3         0      17,310      49.4%        0.6%
+   route-5    2026-12-21  458e57a,          48        finish      +44.2     0         +10.0     3         0      17,163      49.4%        0.6%
+                          d58fe6f4fc94
+   signoff-4  2026-12-22  458e57a,          48        sign-off    +67.3     0         +1.9      n/a       0      17,163      49.4%        0.6%
                           d58fe6f4fc94
    =========  ==========  ================  ========  ==========  ========  ========  ========  ========  =====  ==========  ===========  ======
 
@@ -98,6 +100,8 @@ Records:
 * :doc:`route-5`: the defined RTL reads, port buffers at their pins, chains
   in tree order and the fixed outline, placed at a density of 0.50 after
   grt-5 and grt-6 overflowed at global route
+* :doc:`signoff-4`: the whole sign-off of route-5, ``SIGNOFF PASS`` with
+  the die-area goal and the pending list empty
 * :doc:`hold-1`: scan chains ordered again after the clock tree, no hold
   check on ``scan_en``, hold buffers from 14,061 to 5,560 (timing-2 is in
   its record)
