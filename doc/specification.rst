@@ -207,7 +207,7 @@ The SRAM and register file macros (``fakeram_256x64``, ``fakeram7_256x32``
 and ``fakeregfile_128x64``) have Liberty for the typical corner only, and
 their power is partly assumed. Every figure that rests on these views or on
 the assumed power is an estimate, and is marked as one wherever it is
-quoted. The figures below are those of signoff-2 (route-4).
+quoted. The figures below name the sign-off run that made them.
 
 .. list-table::
    :header-rows: 1
@@ -215,31 +215,30 @@ quoted. The figures below are those of signoff-2 (route-4).
 
    * - figure
      - rests on
-     - signoff-2
+     - figure
    * - setup and hold on paths that start or end at a macro pin
      - the typical view, used unchanged at SS and FF, with an early and late
        cell derate of 10% on the macros instead of the common 5% (the
        common constraints)
      - worst setup +70.1 ps at SS (into wheel bank 0), worst hold +14.7 ps
-       at FF (into data word 1)
+       at FF (into data word 1), signoff-2
    * - setup WNS of the block at SS
-     - its worst path (``pcs_ready`` into the packer) touches no macro, but
-       the worst macro path is only 1.5 ps behind it
-     - +68.6 ps
+     - its worst path (inside the pacer) touches no macro, but in
+       signoff-2 the worst macro path was only 1.5 ps behind the worst path
+     - +67.3 ps, signoff-4
    * - hold WNS of the block at FF
-     - its worst path is a scan path without a macro, and the macro paths
-       are 9.9 ps behind it
-     - +4.8 ps
+     - its worst path is a scan input path without a macro
+     - +1.9 ps, signoff-4
    * - power at TT, workload
      - the macros' Liberty power for the workload (51.6 mW), and the
        assumed power of the locked limits added to each macro: 4 mW for each
        ``fakeram_256x64``, 2 mW for ``fakeram7_256x32`` and 3 mW for each
        ``fakeregfile_128x64``, 72 mW in all
-     - 148.2 mW, of which the macros 123.6 mW
+     - 148.7 mW, of which the macros 123.6 mW, signoff-4
    * - static IR drop at TT
      - the same power per macro instance (each wheel bank 7.7 mW, for
        example), placed at the macro
-     - VDD 1.70%, VSS 1.69%
+     - VDD 1.60%, VSS 1.68%, signoff-4
 
 The macro part of the power counts both terms. If the assumed figures are
 meant as each macro's whole power, its Liberty power is counted twice, and
