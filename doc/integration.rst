@@ -298,27 +298,8 @@ Abstract LEF
 The abstract is the block's outline, 311.146 by 195.216 um, with every signal
 pin as the final layout places it and the supply pins ``VDD`` and ``VSS`` on
 M7. ``make check-views`` checks each pin against the final DEF in layer and
-shape, and against the floorplan's pin plan.
-
-.. list-table::
-   :header-rows: 1
-
-   * - edge
-     - ports
-     - layers
-     - pins
-   * - west
-     - ``ing_*``
-     - M4, M6
-     - 593
-   * - east
-     - ``pcs_*``, ``fc_*``
-     - M4, M6
-     - 666
-   * - north
-     - ``ring_*``, ``scan_*``, ``core_clk``, ``core_rst_n``
-     - M5
-     - 269
+shape, and against the floorplan's pin plan, which the Pins section above
+gives by edge and layer.
 
 Every pin is 0.096 um deep, on the die edge. The obstructions cover the whole
 block on M1 to M7, pins included, and the abstract holds no shape on M8, M9 or
