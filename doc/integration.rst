@@ -279,6 +279,25 @@ functional mode does not time their setup.
 A wrong view fails. ``make test-compare-views`` holds the FF file, in place of
 the SS one, against the block's SS timing, and every setup and hold arc fails.
 
+Hold margin inside the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract carries the block's internal paths only through its arcs, so a
+top that reads the Liberty files sees none of the block's own hold margin. In
+signoff-4 the worst hold paths at FF, with the 8 ps hold uncertainty taken,
+are:
+
+* +1.9 ps from ``scan_in[27]`` to a scan input behind a clock gate (the same
+  in both modes; +4.2 ps at TT);
+* +6.0 ps on the worst path between two registers of the block, from
+  ``u_ingress.pair_hi_meta[8]`` to ``u_pacer.g_queue[8].channel_q[4]``;
+* +9.3 ps on the worst ring input (``ring_in_data[2]``).
+
+A top that times the block flat, from its netlist and SPEF, builds its own
+clock arrival at ``core_clk`` and ``ring_clk`` and so moves these figures;
+the block keeps no margin for that beyond the figures above. No flat timing
+of the block inside a top was run here.
+
 Parasitics
 ~~~~~~~~~~
 
@@ -340,7 +359,7 @@ Rebuilding the views
 ``make views`` rebuilds every view from the final layout in
 ``build/flow/results/asap7/brenta_era/base`` (``VIEW_SOURCE`` names another
 results folder) and checks them, and ``make test-views`` also runs the
-check on two broken copies, which it must reject. The rules are in
+check on four broken copies, which it must reject. The rules are in
 ``flow/views.mk``. Each corner is written in a router session of its own,
 so ``make -j 3 views NUM_CORES=1`` writes the three corners side by side.
 
