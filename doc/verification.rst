@@ -352,7 +352,9 @@ Surviving mutants
 -----------------
 
 Sign-off's mutation check catches 27 of its 30 mutants (90%) and 16 of the
-20 control mutants (80%). Three of the 30 survive. The reasons below come
+20 control mutants (80%) in signoff-4 and signoff-5. Three of the 30 survive;
+the line numbers are those of the frozen RTL (commit 2282f8a), as the check
+reports them. The reasons below come
 from reading the RTL, and none of them is proved:
 
 .. table:: Mutants that the testbench does not catch
@@ -360,13 +362,13 @@ from reading the RTL, and none of them is proved:
    ==============================================  ==========================================
    Mutant                                          Reason
    ==============================================  ==========================================
-   ``era_pacer`` line 347, ``s4_hit && s4_emit``   the channel is released a few cycles late,
+   ``era_pacer`` line 348, ``s4_hit && s4_emit``   the channel is released a few cycles late,
    inverted in channel 0's ``due_q``               after a recheck, which lies inside the
                                                    release window above
-   ``era_queues`` line 632, ``rst`` dropped from   only the first reset cycle differs, and
+   ``era_queues`` line 642, ``rst`` dropped from   only the first reset cycle differs, and
    ``rst || core_busy`` for ``afull_d1_q``         every reader of the register is cleared by
                                                    ``core_busy`` on the next edge
-   ``era_pacer`` line 353, ``waiting`` set while   after pacing starts the flag matters only
+   ``era_pacer`` line 354, ``waiting`` set while   after pacing starts the flag matters only
    a channel is unpaced                            until the first charge, while the credit
                                                    still equals the allowance
    ==============================================  ==========================================
