@@ -15,7 +15,7 @@ hook's report on propagated clocks and estimated wires, and global and
 detailed routing rows the global-route report after its repair. The sign-off
 rows are the sign-off command's, on extracted parasitics: timing-1 on
 route-2 with the timing checks alone, signoff-1 on route-3 and signoff-2 and
-signoff-3 on route-4 and signoff-4 on route-5 with all of them, and timing-2 on hold-1 with the
+signoff-3 on route-4 and signoff-4 and signoff-5 on route-5 with all of them, and timing-2 on hold-1 with the
 timing and crossings checks.
 Their DRC column gives the markers that the sign-off routing check counts.
 Setup is taken at the slow corner (SS) and hold at the fast corner (FF), in
@@ -78,6 +78,8 @@ cells and macros over the core, as the floorplan check does.
                           d58fe6f4fc94
    signoff-4  2026-12-22  458e57a,          48        sign-off    +67.3     0         +1.9      n/a       0      17,163      49.4%        0.6%
                           d58fe6f4fc94
+   signoff-5  2026-12-22  9ae28b7,          48        sign-off    +67.3     0         +1.9      n/a       0      17,163      49.4%        0.6%
+                          d58fe6f4fc94
    =========  ==========  ================  ========  ==========  ========  ========  ========  ========  =====  ==========  ===========  ======
 
 Records:
@@ -105,10 +107,13 @@ Records:
 * :doc:`hold-1`: scan chains ordered again after the clock tree, no hold
   check on ``scan_en``, hold buffers from 14,061 to 5,560 (timing-2 is in
   its record)
+* :doc:`signoff-5`: the release run of 1.0, ``make signoff`` with the
+  release bars from a clean checkout of 9ae28b7: ``SIGNOFF PASS`` with the
+  ``record`` check, every own check passing, route-5 rebuilt exactly
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
---record``) from the last whole run, and its ``record`` check compares each
-later run's main figures with it.
+--record``) from signoff-4, and its ``record`` check compares each later run's main
+figures with it (signoff-5 passed it).
 
 place-3 repeats place-2 on newer pacer and queues RTL with no change to the
 flow. Its worst setup path runs from ``pcs_ready`` into the packer's

@@ -121,7 +121,8 @@ What was not run
 The sign-off command and the own checks ran in two invocations on the same
 checkout and build, not in one ``make signoff``, because the command takes
 ``--record`` and ``--release`` only in separate runs, and the release bars
-need a run of their own on the recorded figures. The notes of the command that bear on what was judged: the DRC
+need a run of their own on the recorded figures. That run is signoff-5.
+The notes of the command that bear on what was judged: the DRC
 deck ran on 128 of the die's 640 windows, and 76,432 markers in 14 rules
 that stock blocks break too were not judged; ASAP7 has no LVS deck, so LVS
 traced metal and vias to the cells' pins; the macros are black boxes in DRC
