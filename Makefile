@@ -176,10 +176,20 @@ $(STAMPS)/route.done: $(STAMPS)/route.inputs $(call unless_present,$(RESULTS)/5_
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# final database, DEF and report, the extracted parasitics, the merged GDS and the picture of the block
-FINAL_DEF = $(RESULTS)/6_final.def
-FINAL_GDS = $(RESULTS)/6_final.gds
-FINAL_SPEF = $(RESULTS)/6_final.spef
+# final database, DEF and report, the extracted parasitics and the merged GDS
+BASE_DEF = $(RESULTS)/6_final.def
+BASE_GDS = $(RESULTS)/6_final.gds
+BASE_SPEF = $(RESULTS)/6_final.spef
+
+# The layout that sign-off, the views and the checks of the final layout read: base is the flow's own
+# (release 1.0), eco the one that the timing ECO builds from it (release 1.1).
+LAYOUT ?= base
+LAYOUT_RESULTS = $(FLOW_WORK)/results/asap7/brenta_era/$(LAYOUT)
+LAYOUT_DONE = $(STAMPS)/$(if $(filter eco,$(LAYOUT)),eco,finish).done
+FINAL_DB = $(LAYOUT_RESULTS)/6_final.odb
+FINAL_DEF = $(LAYOUT_RESULTS)/6_final.def
+FINAL_GDS = $(LAYOUT_RESULTS)/6_final.gds
+FINAL_SPEF = $(LAYOUT_RESULTS)/6_final.spef
 
 finish: $(STAMPS)/finish.done
 
@@ -189,14 +199,13 @@ $(STAMPS)/finish.inputs: FORCE | $(STAMPS)/route.done
 # The final report extracts with the router, whose capacitance came out 15 to 20% above sign-off's on the
 # same layout and rules. The SPEF is therefore extracted again from the final DEF, as sign-off does, and
 # replaces the router's. The final report's own timing stays on the router's parasitics.
-$(STAMPS)/finish.done: $(STAMPS)/finish.inputs $(call unless_present,$(FINAL_GDS))
+$(STAMPS)/finish.done: $(STAMPS)/finish.inputs $(call unless_present,$(BASE_GDS))
 	$(ORFS) do-finish
-	rm -f $(FINAL_SPEF)
+	rm -f $(BASE_SPEF)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=6_extract OPENROAD_EXE=$(EXTRACT_EXE) \
-	  EXTRACT_DEF=$(CURDIR)/$(FINAL_DEF) EXTRACT_SPEF=$(CURDIR)/$(FINAL_SPEF)
-	@test -s $(FINAL_SPEF) || { echo "finish: the extraction wrote no $(FINAL_SPEF)" >&2; exit 1; }
+	  EXTRACT_DEF=$(CURDIR)/$(BASE_DEF) EXTRACT_SPEF=$(CURDIR)/$(BASE_SPEF)
+	@test -s $(BASE_SPEF) || { echo "finish: the extraction wrote no $(BASE_SPEF)" >&2; exit 1; }
 	$(ORFS) do-gds
-	$(MAKE) --no-print-directory layout-picture
 	touch $@
 
 # no shape above M7 in the final GDS, by the kit's own layer numbers
@@ -221,15 +230,15 @@ test-check-gds-layers:
 # skew and insertion delay of each clock at each corner, after the tree (CLOCK_STAGE=cts, estimated
 # wires) or on the final layout (CLOCK_STAGE=final, the final SPEF), as they stand, without rebuilding them
 CLOCK_STAGE ?= cts
-CLOCK_DB = $(if $(filter final,$(CLOCK_STAGE)),6_final,4_cts)
-CLOCK_REPORT = $(FLOW_WORK)/reports/asap7/brenta_era/base/clock_$(CLOCK_STAGE).rpt
+CLOCK_DB = $(if $(filter final,$(CLOCK_STAGE)),$(LAYOUT_RESULTS)/6_final,$(RESULTS)/4_cts)
+CLOCK_REPORT = $(FLOW_WORK)/reports/asap7/brenta_era/$(if $(filter final,$(CLOCK_STAGE)),$(LAYOUT),base)/clock_$(CLOCK_STAGE).rpt
 
 clock-report:
-	@test -f $(RESULTS)/$(CLOCK_DB).odb || { echo "clock-report: no $(CLOCK_DB).odb, run the flow first" >&2; exit 1; }
+	@test -f $(CLOCK_DB).odb || { echo "clock-report: no $(CLOCK_DB).odb, run the flow first" >&2; exit 1; }
 	@test $(CLOCK_STAGE) != final -o -s $(FINAL_SPEF) || { echo "clock-report: no $(FINAL_SPEF), run make finish" >&2; exit 1; }
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$(CLOCK_STAGE) \
-	  CORNERS="slow typical fast" CLOCK_REPORT_DB=$(CURDIR)/$(RESULTS)/$(CLOCK_DB).odb \
-	  CLOCK_REPORT_SDC=$(CURDIR)/$(RESULTS)/$(CLOCK_DB).sdc CLOCK_REPORT_FILE=$(CURDIR)/$(CLOCK_REPORT) \
+	  CORNERS="slow typical fast" CLOCK_REPORT_DB=$(CURDIR)/$(CLOCK_DB).odb \
+	  CLOCK_REPORT_SDC=$(CURDIR)/$(CLOCK_DB).sdc CLOCK_REPORT_FILE=$(CURDIR)/$(CLOCK_REPORT) \
 	  CLOCK_REPORT_SPEF=$(if $(filter final,$(CLOCK_STAGE)),$(CURDIR)/$(FINAL_SPEF))
 
 # IR sources at both ends of every M7 strap, from the final DEF; the sign-off configuration must list
@@ -257,9 +266,9 @@ SIGNOFF_OWN_CHECKS = check-gds-layers power-sources final-floorplan scan-shift t
                      four-state-netlist eqcheck-final views test-views compare-views test-compare-views \
                      hold-cells correlate
 
-signoff: $(STAMPS)/finish.done
+signoff: $(LAYOUT_DONE)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=final || status=1; \
 	passed=0; failed=0; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
@@ -305,4 +314,5 @@ include flow/hold.mk
 include flow/scan_checks.mk
 include flow/views.mk
 include flow/pictures.mk
+include flow/eco.mk
 include model/model.mk

@@ -1,5 +1,5 @@
 # The flow's timing of the final layout beside sign-off's, one router session a corner on the final SPEF
-CORRELATE_DB ?= $(RESULTS)/6_final.odb
+CORRELATE_DB ?= $(FINAL_DB)
 CORRELATE_SPEF ?= $(FINAL_SPEF)
 CORRELATE_DEF ?= $(FINAL_DEF)
 CORRELATE_SIGNOFF ?= build/so_timing
@@ -11,7 +11,7 @@ CORRELATE_CASES = tests/cases/correlate
 # sign-off's timing checks of the final layout, whose figures the comparison reads
 so-timing:
 	@test -f $(FINAL_DEF) || { echo "so-timing: no final DEF, run make finish" >&2; exit 1; }
-	signoff run $(SIGNOFF_CONFIG) --only timing --out $(CORRELATE_SIGNOFF) -j 2
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT) --only timing --out $(CORRELATE_SIGNOFF) -j 2
 
 correlate:
 	@for file in $(CORRELATE_DB) $(CORRELATE_SPEF) $(CORRELATE_DEF); do \

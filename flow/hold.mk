@@ -1,5 +1,5 @@
-HOLD_REPORT_DIR = $(FLOW_WORK)/reports/asap7/brenta_era/base
-HOLD_CELLS_DB ?= $(RESULTS)/6_final.odb
+HOLD_REPORT_DIR = $(FLOW_WORK)/reports/asap7/brenta_era/$(LAYOUT)
+HOLD_CELLS_DB ?= $(FINAL_DB)
 HOLD_CELLS_NAME ?= $(basename $(notdir $(HOLD_CELLS_DB)))
 HOLD_CELLS_REPORT ?= $(HOLD_REPORT_DIR)/hold_cells_$(HOLD_CELLS_NAME).rpt
 HOLD_TEST_WORK = build/test/hold_cells

@@ -1,6 +1,6 @@
 include tools/sim.mk
 
-SCAN_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
 SCAN_CHAIN_LIST ?= $(FLOW_WORK)/scan_chains.txt
 SCAN_CHAIN_FLOPS ?= $(FLOW_WORK)/scan_chain_flops.txt
 SCAN_WORK ?= build/scan/shift

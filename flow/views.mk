@@ -1,7 +1,7 @@
 # hand-off views of the routed block
 VIEWS = build/views
 VIEWS_WORK = $(VIEWS)/work
-VIEW_SOURCE ?= $(RESULTS)
+VIEW_SOURCE ?= $(LAYOUT_RESULTS)
 VIEW_DB = $(VIEW_SOURCE)/6_final.odb
 VIEW_FINAL_SPEF = $(VIEW_SOURCE)/6_final.spef
 VIEW_CORNERS = SS TT FF

@@ -4,10 +4,15 @@ design = "design.json"
 # the extracted layout's timing audit needs more than the default hour
 patience = 3
 
+# base is the flow's own layout (release 1.0), eco the layout of the post-route timing ECO (1.1)
+[vars]
+layout = "base"
+
 [files]
 synth = "build/synth/brenta_era.v"
-def = "build/flow/results/asap7/brenta_era/base/6_final.def"
-gds = "build/flow/results/asap7/brenta_era/base/6_final.gds"
+def = "build/flow/results/asap7/brenta_era/$layout/6_final.def"
+gds = "build/flow/results/asap7/brenta_era/$layout/6_final.gds"
+
 
 # IR drop at the typical corner, fed at both ends of every M7 strap; make power-sources lists the
 # points from the final DEF and fails if they differ from these
