@@ -38,4 +38,4 @@ eqcheck:
 # the same proof on the final netlist, run with the sign-off
 .PHONY: eqcheck-final
 eqcheck-final:
-	$(MAKE) --no-print-directory eqcheck EQCHECK_DB=$(RESULTS)/6_final.odb EQCHECK_DIR=build/eqcheck_final
+	$(MAKE) --no-print-directory eqcheck EQCHECK_DB=$(FINAL_DB) EQCHECK_DIR=build/eqcheck_final
