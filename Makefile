@@ -306,3 +306,4 @@ include flow/scan_checks.mk
 include flow/views.mk
 include flow/pictures.mk
 include model/model.mk
+include flow/gds.mk

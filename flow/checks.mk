@@ -50,7 +50,7 @@ test-check-floorplan: $(STAMPS)/platform.done
 # never walks the stamp chain while another step of the lane does, and it is not started after a failed
 # gpl step, which would leave an old DEF in place.
 CI_FUNCTION_STEPS = function
-CI_SIM_STEPS = four-state test-four-state test-check-gds-layers test-correlate
+CI_SIM_STEPS = four-state test-four-state test-check-gds-layers test-gds-identity test-correlate
 CI_PLACED_STEPS = test-check-place eqcheck check-floorplan test-stack test-check-floorplan test-hold-cells
 CI_STEPS = $(CI_FUNCTION_STEPS) $(CI_SIM_STEPS) gpl early $(CI_PLACED_STEPS)
 
