@@ -316,3 +316,4 @@ include flow/views.mk
 include flow/pictures.mk
 include flow/eco.mk
 include model/model.mk
+include flow/gds.mk
