@@ -183,7 +183,7 @@ BASE_SPEF = $(RESULTS)/6_final.spef
 
 # The layout that sign-off, the views and the checks of the final layout read: base is the flow's own
 # (release 1.0), eco the one that the timing ECO builds from it (release 1.1).
-LAYOUT ?= base
+LAYOUT ?= eco
 LAYOUT_RESULTS = $(FLOW_WORK)/results/asap7/brenta_era/$(LAYOUT)
 LAYOUT_DONE = $(STAMPS)/$(if $(filter eco,$(LAYOUT)),eco,finish).done
 FINAL_DB = $(LAYOUT_RESULTS)/6_final.odb
@@ -243,7 +243,7 @@ clock-report:
 
 # IR sources at both ends of every M7 strap, from the final DEF; the sign-off configuration must list
 # exactly these
-POWER_SOURCES = $(FLOW_WORK)/reports/asap7/brenta_era/base/power_sources.toml
+POWER_SOURCES = $(FLOW_WORK)/reports/asap7/brenta_era/$(LAYOUT)/power_sources.toml
 
 power-sources:
 	@test -f $(FINAL_DEF) || { echo "power-sources: no final DEF, run make finish" >&2; exit 1; }

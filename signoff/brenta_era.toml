@@ -6,13 +6,22 @@ patience = 3
 
 # base is the flow's own layout (release 1.0), eco the layout of the post-route timing ECO (1.1)
 [vars]
-layout = "base"
+layout = "eco"
 
 [files]
 synth = "build/synth/brenta_era.v"
 def = "build/flow/results/asap7/brenta_era/$layout/6_final.def"
 gds = "build/flow/results/asap7/brenta_era/$layout/6_final.gds"
 
+# The ECO adds delay cells to the routed layout of the flow and reroutes their nets, and nothing else.
+[frozen]
+start = "build/flow/results/asap7/brenta_era/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
+
+# hold margin that the block keeps for flat timing at the top
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
 
 # IR drop at the typical corner, fed at both ends of every M7 strap; make power-sources lists the
 # points from the final DEF and fails if they differ from these
