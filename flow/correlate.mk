@@ -24,9 +24,10 @@ correlate:
 	    CORRELATE_SDC=constraints/brenta_era_func.sdc CORRELATE_FILE=$(CURDIR)/$(CORRELATE_DIR)/$$corner.txt || exit 1; \
 	done
 	$(PYTHON_EXE) scripts/correlate_table.py --flow $(CORRELATE_DIR) --signoff $(CORRELATE_SIGNOFF)/report.json \
-	  --def $(CORRELATE_DEF) | tee $(CORRELATE_DIR)/table.txt
+	  --def $(CORRELATE_DEF) --frozen-start $(BASE_DEF) | tee $(CORRELATE_DIR)/table.txt
 
-# the comparison must fail where the flow's setup slack is 25 ps off sign-off's
+# the comparison must fail where the flow's setup slack is 25 ps off sign-off's, and where a report's
+# second layout (the frozen check's start) differs from the one timed and is not named as the start
 test-correlate:
 	$(PYTHON_EXE) scripts/correlate_table.py --flow $(CORRELATE_CASES)/slack_off --signoff $(CORRELATE_CASES)/report.json \
 	  --def $(CORRELATE_CASES)/layout.def; \
@@ -34,3 +35,9 @@ test-correlate:
 	$(PYTHON_EXE) scripts/correlate_table.py --flow $(CORRELATE_CASES)/agree --signoff $(CORRELATE_CASES)/report.json \
 	  --def $(CORRELATE_CASES)/layout.def
 	@echo "the comparison rejects $(CORRELATE_CASES)/slack_off"
+	$(PYTHON_EXE) scripts/correlate_table.py --flow $(CORRELATE_CASES)/agree --signoff $(CORRELATE_CASES)/report_frozen.json \
+	  --def $(CORRELATE_CASES)/layout.def; \
+	  test $$? -eq 1 || { echo "the comparison took the frozen check's start for the timed layout" >&2; exit 1; }
+	$(PYTHON_EXE) scripts/correlate_table.py --flow $(CORRELATE_CASES)/agree --signoff $(CORRELATE_CASES)/report_frozen.json \
+	  --def $(CORRELATE_CASES)/layout.def --frozen-start build/flow/results/asap7/brenta_era/base/6_final.def
+	@echo "the comparison leaves out the frozen check's start only when told which it is"

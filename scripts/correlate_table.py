@@ -35,14 +35,16 @@ def read_flow(folder, errors):
     return figures
 
 
-def read_signoff(path, layout, errors):
+def read_signoff(path, layout, start, errors):
     if not path.is_file():
         errors.append(f"{path}: missing, run sign-off's timing checks on this layout first")
         return {}
     report = json.loads(path.read_text())
     figures = report.get("figures", {})
     digest = hashlib.sha256(layout.read_bytes()).hexdigest()
-    timed = [name for name, value in report.get("inputs", {}).items() if name.endswith(".def")]
+    # the frozen check's start is an input too, and is the timed layout only when nothing else is
+    layouts = [name for name in report.get("inputs", {}) if name.endswith(".def")]
+    timed = [name for name in layouts if start is None or Path(name) != start] or layouts
     if not timed:
         errors.append(f"{path}: names no layout among its inputs")
     elif any(report["inputs"][name] != digest for name in timed):
@@ -62,6 +64,8 @@ def main():
     parser.add_argument("--flow", type=Path, required=True, help="folder of the flow's slow.txt, typical.txt, fast.txt")
     parser.add_argument("--signoff", type=Path, required=True, help="sign-off's report.json")
     parser.add_argument("--def", dest="layout", type=Path, required=True, help="the final DEF that both timed")
+    parser.add_argument("--frozen-start", type=Path, default=None,
+                        help="the DEF that sign-off's frozen check reads as the start; it is not the timed layout")
     args = parser.parse_args()
 
     errors = []
@@ -69,7 +73,7 @@ def main():
         print(f"correlate: no layout {args.layout}", file=sys.stderr)
         return 1
     flow = read_flow(args.flow, errors)
-    signoff = read_signoff(args.signoff, args.layout, errors)
+    signoff = read_signoff(args.signoff, args.layout, args.frozen_start, errors)
     if errors:
         for error in errors:
             print(f"correlate: {error}", file=sys.stderr)
