@@ -37,3 +37,11 @@ test-hold-cells: $(STAMPS)/platform.done
 	  && grep -q 'same leaf buffer  *1$$' $(HOLD_TEST_WORK)/scan_hop.rpt || \
 	  { echo "the hold cell count sorted $(HOLD_CASES)/scan_hop.def wrongly, see $(HOLD_TEST_WORK)/scan_hop.rpt" >&2; exit 1; }
 	@echo "the hold cell count rejects a layout without hold buffers and one with an unloaded hold buffer"
+
+# a count of a sign-off run's hold checks under +10 and +15 ps, by mode, corner and endpoint kind
+# (scan input, port input, register to register, macro input, port output); a report, not a check
+HOLD_CENSUS_RUN ?= build/signoff/brenta_era
+HOLD_CENSUS_ENDPOINTS ?=
+.PHONY: hold-census
+hold-census:
+	$(PYTHON_EXE) scripts/hold_census.py $(HOLD_CENSUS_RUN) --under 10 15 $(foreach e,$(HOLD_CENSUS_ENDPOINTS),--endpoint $(e))
