@@ -44,4 +44,4 @@ HOLD_CENSUS_RUN ?= build/signoff/brenta_era
 HOLD_CENSUS_ENDPOINTS ?=
 .PHONY: hold-census
 hold-census:
-	$(PYTHON_EXE) scripts/hold_census.py $(HOLD_CENSUS_RUN) --under 10 15 $(foreach e,$(HOLD_CENSUS_ENDPOINTS),--endpoint $(e))
+	$(PYTHON_EXE) scripts/hold_census.py $(HOLD_CENSUS_RUN) --under 10 15 $(foreach e,$(HOLD_CENSUS_ENDPOINTS),--endpoint '$(e)')
