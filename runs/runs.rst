@@ -80,6 +80,15 @@ cells and macros over the core, as the floorplan check does.
                           d58fe6f4fc94
    signoff-5  2026-12-22  9ae28b7,          48        sign-off    +67.3     0         +1.9      n/a       0      17,163      49.4%        0.6%
                           d58fe6f4fc94
+   eco-1      2026-12-22  c5d1326 and       48        post-route  +67.3     0         +11.0     3         0      17,164      49.4%        0.6%
+                          7ebbd2b,                    ECO
+                          d58fe6f4fc94
+   signoff-6  2026-12-22  c5d1326,          48        sign-off    +67.3     0         +10.9     n/a       0      17,169      49.4%        0.6%
+                          d58fe6f4fc94
+   signoff-7  2026-12-22  7ebbd2b,          48        sign-off    +67.3     0         +10.9     n/a       0      17,169      49.4%        0.6%
+                          d58fe6f4fc94
+   signoff-8  2026-12-22  59fca1d,          48        sign-off    +67.3     0         +10.9     n/a       0      17,169      49.4%        0.6%
+                          d58fe6f4fc94
    =========  ==========  ================  ========  ==========  ========  ========  ========  ========  =====  ==========  ===========  ======
 
 Records:
@@ -110,10 +119,23 @@ Records:
 * :doc:`signoff-5`: the release run of 1.0, ``make signoff`` with the
   release bars from a clean checkout of 9ae28b7: ``SIGNOFF PASS`` with the
   ``record`` check, every own check passing, route-5 rebuilt exactly
+* :doc:`eco-1`: the post-route timing ECO on route-5, 111 delay cells in
+  two rounds, no hold check under +10 ps at any corner, setup unchanged
+* :doc:`signoff-6`: the first sign-off of the ECO'd layout with ``--record``,
+  ``SIGNOFF PASS`` with ``frozen``; one own check (the timing comparison)
+  failed on its own reading of the report
+* :doc:`signoff-7`: the recording run of 1.1 after that fix, ``SIGNOFF PASS``
+  with ``frozen`` and every own check passing
+* :doc:`signoff-8`: the release run of 1.1 from a clean checkout of
+  59fca1d, ``SIGNOFF PASS`` with ``frozen`` and ``record``, every own check
+  passing, the ECO'd layout rebuilt exactly
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
---record``) from signoff-4, and its ``record`` check compares each later run's main
-figures with it (signoff-5 passed it).
+--record``), from signoff-4 for 1.0 and from signoff-7 for 1.1, and its
+``record`` check compares each later run's main figures with it (signoff-5
+passed it against signoff-4's). The eco-1 row gives the ECO stage's own
+timing of the kept round on sign-off's extraction; its cell area counts core
+cells without taps, as the stage does.
 
 place-3 repeats place-2 on newer pacer and queues RTL with no change to the
 flow. Its worst setup path runs from ``pcs_ready`` into the packer's
