@@ -5,7 +5,8 @@ The plan was reviewed twice by readers who had only the requirements and the
 plan, each working concrete cases through it. Every fault they could show is
 listed below with its fix and the bench run or flow run that covers it. Runs
 are named by the bench's ``+test`` argument. The second review's cases are
-numbered S1 to S6.
+numbered S1 to S6. The review of the post-route timing ECO of release 1.1
+gave E1 to E7, which are covered by layout and sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -171,3 +172,67 @@ numbered S1 to S6.
        use only the unreserved remainder, and only they see the pool-wide
        almost-full.
      - ``pool``
+   * - E1
+     - A path at +6.0 ps hold at FF and +75 ps setup at SS gets one delay
+       cell (about 10 ps at FF and 20 ps at SS with the late derate). A rule
+       that only asks for setup slack above the added delay accepts it, and
+       setup falls to +55 ps, under the +62 ps bound.
+     - serious
+     - An edit stands only if the worst functional setup at SS, late derate
+       in, through every pin of each net that it touches stays at +67 ps
+       (the bound and 5 ps for rerouting). The cell goes on the short path's
+       own branch.
+     - eco-1 (setup at SS before and after each round); signoff-6 and
+       signoff-7 (setup at SS)
+   * - E2
+     - With one extraction, one edit pass and one route, the new nets have
+       no extracted parasitics until they are routed, and the router moves
+       neighbours and clock trunks, so an untouched endpoint at +12 ps can
+       end at +5 ps.
+     - serious
+     - Rounds of extraction, timing, edits aiming at +15 ps and routing,
+       until nothing is under the edit threshold and setup holds, at most
+       three; the best routed round is kept.
+     - eco-1 (checks under +10 ps by corner, mode and kind after each round)
+   * - E3
+     - An edit withheld by the setup guard leaves hold at +6.0 ps. With the
+       +10 ps goal in the configuration, 1.1 reads ``SIGNOFF FAIL``, and a
+       ``make signoff`` already moved to it signs nothing.
+     - serious
+     - ``make signoff`` moves to the ECO'd layout only once it passes. A
+       check that three rounds leave under +10 ps is listed with its cause,
+       and the goal is set at the figure reached, never below 1.0's.
+     - signoff-6, signoff-7 and signoff-8; none was left under +10 ps
+   * - E4
+     - "No global-route overflow" fails even an empty ECO, because route-5
+       already has three overflow edges.
+     - minor
+     - No overflow edge may be added, and the total stays within the bound
+       of five.
+     - eco-1 (overflow before and after); the round check and its failing
+       case
+   * - E5
+     - A resize to a wider master overlaps a locked neighbour, the legalizer
+       moves a cell of the start, and the frozen placement fails a correct
+       ECO.
+     - minor
+     - A resize goes only to a master of the same or smaller width; the
+       stage adds cells and resizes none.
+     - sign-off's ``frozen`` check (signoff-6, signoff-7)
+   * - E6
+     - In shift mode ``scan_en`` holds SE at 1 on every clock gate, the
+       timer then passes no rising edge, and the ECO's own timing leaves the
+       gated registers, the worst hold endpoint among them, untimed.
+     - minor
+     - The ECO times scan-input hold in functional mode, where the SI hold
+       arc does not depend on SE, and takes shift-mode figures from
+       sign-off.
+     - eco-1 (``scan_in[27]``'s endpoint in the stage's timing against
+       sign-off's)
+   * - E7
+     - A freeze of the logic and a proof against the unchanged RTL reject
+       any functional patch, so the stage cannot serve every later change.
+     - minor
+     - The stage serves timing ECOs only. A functional ECO adds its own
+       patch step, freeze and proof against the resynthesized netlist.
+     - none needed in 1.1

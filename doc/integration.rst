@@ -7,8 +7,10 @@ sends bursts to the transmit protocol layer on its east edge, and is reached
 by the register ring, the clocks, the resets and scan on its north edge. It
 uses metal up to M7, where the product's stack ends. This document gives
 what the chip needs to place, supply, time and test the two copies.
-The figures are those of the final layout route-5 and its sign-off
-signoff-4 (RTL of commit 2282f8a).
+The figures are those of release 1.1: the ECO'd layout eco-1 (route-5 with
+111 hold delay cells added after routing) and its sign-off signoff-7, at
+commit 7ebbd2b with the RTL of commit 2282f8a. Where a figure of release 1.0
+(route-5, signoff-4) is given beside it, the text says so.
 
 Outline and placement
 ---------------------
@@ -101,7 +103,7 @@ own M7 straps continued across the north and south edges on the same x.
    item                         VDD          VSS
    ===========================  ===========  ===========
    limit, block and top         3% (21 mV)   3% (21 mV)
-   block, signoff-4             1.60%        1.68%
+   block, signoff-7             1.60%        1.68%
                                 (11.2 mV)    (11.7 mV)
    left to the top              1.40%        1.32%
                                 (9.8 mV)     (9.3 mV)
@@ -127,9 +129,9 @@ Clocks and resets
    ``ring_clk``  10        both        35, 8         ring node, chain 0
    ============  ========  ==========  ============  =========================
 
-The two clocks are asynchronous. In signoff-4 the mean clock latency of
+The two clocks are asynchronous. In signoff-7 the mean clock latency of
 ``core_clk`` at SS was 306.9 ps and the skew among the port registers 22.4
-ps. The top balances its own clock tree against the latency in the Liberty
+ps, as in 1.0: the ECO added no clock cell. The top balances its own clock tree against the latency in the Liberty
 views.
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous, active low, and each is
@@ -164,7 +166,7 @@ The block holds 64 scan chains, each from ``scan_in[i]`` to
 ``scan_out[i]``, with ``scan_en`` common to all. Chains stay within one
 clock domain.
 
-.. table:: Scan chains (route-5)
+.. table:: Scan chains (route-5; the ECO changed no chain)
 
    ==========  ============  ===============================
    chain       clock         flops
@@ -248,7 +250,7 @@ The tolerance is 3 ps: the port net left beyond each buffer (up to 2.4 ps at
 SS) and the writer's rounding to 0.01 ps. It is under the smallest hold slack
 that sign-off measured at FF and under half of the hold uncertainty (8 ps).
 
-.. list-table:: Largest difference, Liberty less block, in ps (route-5)
+.. list-table:: Largest difference, Liberty less block, in ps (eco-1, in signoff-7's own checks)
    :header-rows: 1
 
    * - arc
@@ -258,20 +260,20 @@ that sign-off measured at FF and under half of the hold uncertainty (8 ps).
      - +0.17
      - +0.08
    * - hold
-     - +0.00
-     - +0.01
+     - -0.00
+     - -0.00
    * - clock-to-output, late
      - -1.98
      - -0.73
    * - clock-to-output, early
      - -2.31
-     - -1.07
+     - -1.06
    * - late, times 1.05, against the derated block
      - -2.08
      - -0.77
    * - early, times 0.95, against the derated block
-     - -2.19
-     - -1.02
+     - -2.20
+     - -1.01
 
 The core scan inputs have no setup arc and no constrained setup path, since
 functional mode does not time their setup.
@@ -283,20 +285,42 @@ Hold margin inside the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The abstract carries the block's internal paths only through its arcs, so a
-top that reads the Liberty files sees none of the block's own hold margin. In
-signoff-4 the worst hold paths at FF, with the 8 ps hold uncertainty taken,
-are:
+top that reads the Liberty files sees none of the block's own hold margin.
+Release 1.1 keeps at least +10 ps of hold at every corner and in both modes,
+with the 8 ps hold uncertainty taken, for the top's flat timing; hold inside
+a block has read 4 to 6 ps worse there than in the block alone. The worst
+hold paths of each kind, at FF, in sign-off's timing (the same in both
+modes):
 
-* +1.9 ps from ``scan_in[27]`` to a scan input behind a clock gate (the same
-  in both modes; +4.2 ps at TT);
-* +6.0 ps on the worst path between two registers of the block, from
-  ``u_ingress.pair_hi_meta[8]`` to ``u_pacer.g_queue[8].channel_q[4]``;
-* +9.3 ps on the worst ring input (``ring_in_data[2]``).
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint kind
+     - release 1.0 (signoff-4)
+     - release 1.1 (signoff-7)
+   * - scan input
+     - +1.9 ps, ``scan_in[27]`` into a flop behind a clock gate
+     - +11.0 ps, a scan hop inside the pacer
+   * - port input
+     - +8.2 ps, ``ing_data[176]``
+     - +10.9 ps, ``ring_in_data[4]``
+   * - register to register (data input)
+     - +10.7 ps, ``u_ingress.skid_beat[68]`` to ``u_ingress.in_beat[68]``
+     - +11.1 ps, ``u_ingress.skid_beat[104]`` to ``u_ingress.in_beat[104]``
+   * - macro input
+     - +15.0 ps, write data into a buffer SRAM
+     - +15.0 ps, the same path
+   * - port output
+     - +54.8 ps, ``scan_out[31]``
+     - +54.1 ps, ``scan_out[31]``
+
+At TT and SS every hold check of 1.1 has at least +11.8 ps. In 1.0 the
+``scan_in[27]`` path had +4.2 ps at TT and +1.9 ps at SS. ``make
+hold-census`` prints these figures from a sign-off run's own tables.
 
 A top that times the block flat, from its netlist and SPEF, builds its own
-clock arrival at ``core_clk`` and ``ring_clk`` and so moves these figures;
-the block keeps no margin for that beyond the figures above. No flat timing
-of the block inside a top was run here.
+clock arrival at ``core_clk`` and ``ring_clk`` and so moves these figures.
+No flat timing of the block inside a top was run here.
 
 Parasitics
 ~~~~~~~~~~
@@ -307,9 +331,10 @@ the cut resistances that the stack set-up writes, the same extraction as
 the sign-off command's (``6_final.spef`` equals sign-off's SS file apart
 from its date line). The rules hold one model with no corner scaling, so the
 three SPEF files carry the same resistance and capacitance, and the corners
-differ only in their cell libraries. On route-5 the flow reads the same
-clock latency as sign-off at every corner (306.9 ps mean at SS) and the same
-setup slack (``make correlate``, signoff-4).
+differ only in their cell libraries. On the ECO'd layout the flow reads the
+same clock latency as sign-off at every corner (306.9 ps mean at SS), the
+same setup slack (+67.3 ps at SS) and hold at FF 0.7 ps below sign-off's
+(+10.2 against +10.9 ps; ``make correlate`` in signoff-7's own checks).
 
 Abstract LEF
 ------------
@@ -356,8 +381,9 @@ checked and how its failing cases run in CI.
 Rebuilding the views
 --------------------
 
-``make views`` rebuilds every view from the final layout in
-``build/flow/results/asap7/brenta_era/base`` (``VIEW_SOURCE`` names another
+``make views`` rebuilds every view from the final layout that ``LAYOUT``
+names, ``build/flow/results/asap7/brenta_era/eco`` for 1.1 by default and
+``.../base`` with ``LAYOUT=base`` for 1.0 (``VIEW_SOURCE`` names another
 results folder) and checks them, and ``make test-views`` also runs the
 check on four broken copies, which it must reject. The rules are in
 ``flow/views.mk``. Each corner is written in a router session of its own,

@@ -225,26 +225,75 @@ quoted. The figures below name the sign-off run that made them.
    * - setup WNS of the block at SS
      - its worst path (inside the pacer) touches no macro, but in
        signoff-2 the worst macro path was only 1.5 ps behind the worst path
-     - +67.3 ps, signoff-4
+     - +67.3 ps, signoff-4 (1.0) and signoff-7 (1.1)
    * - hold WNS of the block at FF
-     - its worst path is a scan input path without a macro
-     - +1.9 ps, signoff-4
+     - its worst path is a port input path (``ring_in_data[4]``) without a
+       macro; the worst hold into a macro pin is +15.0 ps (signoff-7)
+     - +10.9 ps, signoff-7 (1.1); +1.9 ps on a scan input, signoff-4 (1.0)
    * - power at TT, workload
      - the macros' Liberty power for the workload (51.6 mW), and the
        assumed power of the locked limits added to each macro: 4 mW for each
        ``fakeram_256x64``, 2 mW for ``fakeram7_256x32`` and 3 mW for each
        ``fakeregfile_128x64``, 72 mW in all
-     - 148.7 mW, of which the macros 123.6 mW, signoff-4
+     - 148.7 mW, of which the macros 123.6 mW, signoff-4; 148.8 mW,
+       signoff-7
    * - static IR drop at TT
      - the same power per macro instance (each wheel bank 7.7 mW, for
        example), placed at the macro
-     - VDD 1.60%, VSS 1.68%, signoff-4
+     - VDD 1.60%, VSS 1.68%, signoff-4 and signoff-7
 
 The macro part of the power counts both terms. If the assumed figures are
 meant as each macro's whole power, its Liberty power is counted twice, and
 the total is high by up to 51.6 mW. Figures derived from these are estimates
 too: the supply current and the M7 width in the floorplan notes, and the
 share of the IR drop left to the top in the integration notes.
+
+Post-route timing ECO
+---------------------
+
+The block keeps a hold margin of +10 ps at every corner and in both modes,
+after the 8 ps hold uncertainty, on sign-off's extraction of the routed
+layout. A top that times the two copies flat builds its own clock arrival,
+and hold inside a block has read 4 to 6 ps worse there than in the block
+alone. The flow repairs hold at global route with a 10 ps margin on
+estimated parasitics, and the extraction takes up to 8 ps of it back, so the
+margin is restored on the routed layout by a timing ECO (``make eco``),
+which is also the base of the block's later timing ECOs.
+
+The ECO starts from the flow's routed layout, unchanged, and works in
+rounds. A round extracts the layout with the kit's rules, as sign-off does,
+and times it at SS, TT and FF in functional mode. Functional mode times
+every scan input as well, because the SI hold arc of the scan flop does not
+depend on SE. Shift mode is left to sign-off: with ``scan_en`` at 1 every
+clock gate's SE is held high, and the timer then passes no rising edge
+through the gates.
+
+Every endpoint whose hold slack is under +11 ps at any corner gets a delay
+cell (``HB1xp67`` to ``HB4xp67``, LVT), the smallest that takes it to
++15 ps. The picosecond above the goal covers the difference between the
+ECO's timing and sign-off's on the same layout. The cell goes on the short
+path's own branch: at the endpoint's data or scan input, or, where that
+input also ends a long path, at the next cell input back along the short
+path. An edit stands only if the worst functional setup at SS, late derate
+in, through every pin of each net that it touches stays at +67 ps (the
++62 ps bound and 5 ps for the reroute) or does not change.
+
+The new cells are legalized into free sites next to their pins with every
+other cell locked, and the fill is placed again around them. No cell is
+resized or moved. The touched nets are routed again (incremental global
+route, then detailed route), the supplies are connected again, and the next
+round starts from the extraction of that layout. Rounds stop when no check
+is under +11 ps, after three at most, and the best routed round is kept.
+The kept round must leave no hold check under +10 ps, keep setup at SS at
++62 ps or more and add no global-route overflow edge (the flow's bound is
+five), or the stage fails. The flow's own final steps then write the final
+database, DEF, netlist and GDS of the ECO'd layout.
+
+Sign-off holds the ECO'd layout to the flow's (its ``frozen`` check on ports,
+pins, pin order, outline, clock tree, placement and logic) and proves its
+netlist equal to the synthesis netlist and to the RTL. A functional change
+needs its own patch step, freeze and proof against the resynthesized
+netlist.
 
 Floorplan and power grid
 ------------------------
