@@ -1,6 +1,6 @@
-EQCHECK_DIR ?= build/eqcheck
-EQCHECK_DB ?= build/flow/results/asap7/brenta_era/base/3_3_place_gp.odb
-EQCHECK_HINTS ?= build/synth/stages
+EQCHECK_DIR ?= $(LEVEL_BUILD)/eqcheck
+EQCHECK_DB ?= $(FLOW_WORK)/results/asap7/$(LEVEL)/base/3_3_place_gp.odb
+EQCHECK_HINTS ?= $(LEVEL_BUILD)/synth/stages
 EQCHECK_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQCHECK_MACROS ?= fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
 EQCHECK_LIBS ?= $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(EQCHECK_LIB_DIR)/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*))) \
@@ -38,4 +38,4 @@ eqcheck:
 # the same proof on the final netlist, run with the sign-off
 .PHONY: eqcheck-final
 eqcheck-final:
-	$(MAKE) --no-print-directory eqcheck EQCHECK_DB=$(FINAL_DB) EQCHECK_DIR=build/eqcheck_final
+	$(MAKE) --no-print-directory eqcheck EQCHECK_DB=$(FINAL_DB) EQCHECK_DIR=$(LEVEL_BUILD)/eqcheck_final

@@ -1,6 +1,6 @@
-set options [dict create -channels 64 -threads 4]
+set options [dict create -channels 64 -threads 4 -defines {}]
 foreach {name value} $argv {
-    if {$name ni {-design -sdc -platform -out -channels -threads}} {
+    if {$name ni {-design -sdc -platform -out -channels -threads -defines}} {
         error "synth.tcl: unknown option $name"
     }
     dict set options $name $value
@@ -84,6 +84,9 @@ set_design_rules -same_polarity
 set read_options [list -top $top -parameter CHANNELS=[dict get $options -channels]]
 foreach dir $include_dirs {
     lappend read_options -include $dir
+}
+foreach define [dict get $options -defines] {
+    lappend read_options -define $define
 }
 read_rtl {*}$read_options {*}$rtl_files
 

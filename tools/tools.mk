@@ -1,7 +1,8 @@
 # synthesis
 SYNTH_EXE ?= gatesyn
 SYNTH_CMD = $(SYNTH_EXE) tools/synth.tcl -design $(DESIGN_JSON) -sdc $(SDC_FILE) \
-            -platform $(PLATFORM_COPY) -out $(SYNTH_DIR) -channels $(CHANNELS) -threads $(NUM_CORES)
+            -platform $(PLATFORM_COPY) -out $(SYNTH_DIR) -channels $(CHANNELS) -threads $(NUM_CORES) \
+            -defines "$(RTL_DEFINES)"
 
 # place and route
 ROUTER_EXE ?= /usr/local/bin/laypnr
