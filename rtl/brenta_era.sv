@@ -1,7 +1,16 @@
+// The block at 48 channels is brenta_era; with BRENTA_ERA_C64 defined the same RTL is the
+// 64-channel derivative brenta_era_c64, whose units keep their instance names.
+`ifdef BRENTA_ERA_C64
+module brenta_era_c64 #(
+  parameter int CHANNELS = 64,
+  parameter int SCAN_CHAINS = 70
+) (
+`else
 module brenta_era #(
   parameter int CHANNELS = 48,
   parameter int SCAN_CHAINS = 64
 ) (
+`endif
   input  logic                   core_clk,
   input  logic                   core_rst_n,
   input  logic                   ring_clk,
