@@ -2,24 +2,41 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DEFAULT_GOAL := all
 
-CHANNELS ?= 48
+# the level: the block at 48 channels (releases 1.0 and 1.1) or its 64-channel derivative, each built
+# in its own folders under build/
+LEVEL ?= brenta_era
+ifeq ($(LEVEL),brenta_era)
+CHANNELS = 48
+DESIGN_JSON = design.json
+FLOW_CONFIG = flow/config.mk
+LEVEL_BUILD = build
+else ifeq ($(LEVEL),brenta_era_c64)
+CHANNELS = 64
+DESIGN_JSON = designs/brenta_era_c64.json
+FLOW_CONFIG = flow/config_c64.mk
+LEVEL_BUILD = build/brenta_era_c64
+else
+$(error LEVEL is brenta_era or brenta_era_c64, not $(LEVEL))
+endif
+
 NUM_CORES ?= 4
-DESIGN_JSON ?= design.json
 SDC_FILE ?= constraints/brenta_era_flow.sdc
 
 KIT = $(FLOW_HOME)/platforms/asap7
 PLATFORM_COPY = build/platform/asap7_m7
-SYNTH_DIR = build/synth
-NETLIST = $(SYNTH_DIR)/brenta_era.v
-FLOW_WORK = build/flow
-STAMPS = build/stamps
-RESULTS = $(FLOW_WORK)/results/asap7/brenta_era/base
+SYNTH_DIR = $(LEVEL_BUILD)/synth
+NETLIST = $(SYNTH_DIR)/$(LEVEL).v
+FLOW_WORK = $(LEVEL_BUILD)/flow
+STAMPS = $(LEVEL_BUILD)/stamps
+# both levels share one platform copy and its stamps
+PLATFORM_STAMPS = build/stamps
+RESULTS = $(FLOW_WORK)/results/asap7/$(LEVEL)/base
 PYTHON_EXE ?= python3
 EXTRACT_EXE ?= openroad
 
 include tools/tools.mk
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
        WORK_HOME=$(CURDIR)/$(FLOW_WORK) NUM_CORES=$(NUM_CORES) $(ORFS_TOOLS)
 
 .PHONY: all platform synth floorplan gpl place cts grt route finish check-gds-layers test-check-gds-layers \
@@ -30,13 +47,14 @@ FORCE:
 
 # A stage reruns when the hash of its inputs changes. The .inputs file is
 # rewritten only then, so its date follows the content.
-define stamp
-	@mkdir -p $(STAMPS)
-	@for file in $(2); do test -f "$$file" || { echo "$(1): missing input $$file" >&2; exit 1; }; done
-	@{ echo "$(3)"; sha256sum $(2); } > $(STAMPS)/$(1).inputs.new
-	@if cmp -s $(STAMPS)/$(1).inputs.new $(STAMPS)/$(1).inputs; then rm $(STAMPS)/$(1).inputs.new; \
-	 else mv $(STAMPS)/$(1).inputs.new $(STAMPS)/$(1).inputs; echo "$(1): inputs changed"; fi
+define stamp_in
+	@mkdir -p $(1)
+	@for file in $(3); do test -f "$$file" || { echo "$(2): missing input $$file" >&2; exit 1; }; done
+	@{ echo "$(4)"; sha256sum $(3); } > $(1)/$(2).inputs.new
+	@if cmp -s $(1)/$(2).inputs.new $(1)/$(2).inputs; then rm $(1)/$(2).inputs.new; \
+	 else mv $(1)/$(2).inputs.new $(1)/$(2).inputs; echo "$(2): inputs changed"; fi
 endef
+stamp = $(call stamp_in,$(STAMPS),$(1),$(2),$(3))
 
 define require_hooks
 	@for hook in $(1); do test -f "$$hook" || \
@@ -45,30 +63,32 @@ endef
 
 unless_present = $(if $(wildcard $(1)),,FORCE)
 json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(1) $(2) 2>/dev/null)
+json_defines = $(shell python3 -c 'import json, sys; print(" ".join(f"{name}={value}" for name, value in (json.load(open(sys.argv[1])).get("defines") or {}).items()))' $(1) 2>/dev/null)
 
 # platform copy
 PLATFORM_INPUTS = scripts/stack_setup.tcl $(KIT)/config.mk $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/setRC.tcl \
                   $(KIT)/openRoad/make_tracks.tcl $(KIT)/rcx_patterns.rules $(KIT)/KLayout/asap7.lyt \
                   $(KIT)/KLayout/asap7.lyp
 
-platform: $(STAMPS)/platform.done
+platform: $(PLATFORM_STAMPS)/platform.done
 
-$(STAMPS)/platform.inputs: FORCE
-	$(call stamp,platform,$(PLATFORM_INPUTS))
+$(PLATFORM_STAMPS)/platform.inputs: FORCE
+	$(call stamp_in,$(PLATFORM_STAMPS),platform,$(PLATFORM_INPUTS))
 
-$(STAMPS)/platform.done: $(STAMPS)/platform.inputs $(call unless_present,$(PLATFORM_COPY)/removed.txt)
+$(PLATFORM_STAMPS)/platform.done: $(PLATFORM_STAMPS)/platform.inputs $(call unless_present,$(PLATFORM_COPY)/removed.txt)
 	tclsh scripts/stack_setup.tcl --kit $(KIT) --out $(PLATFORM_COPY)
 	touch $@
 
 # synthesis
 RTL_FILES = $(call json_list,$(DESIGN_JSON),files)
 RTL_INCLUDES = $(foreach dir,$(call json_list,$(DESIGN_JSON),inc),$(wildcard $(dir)/*))
+RTL_DEFINES = $(call json_defines,$(DESIGN_JSON))
 
 synth: $(STAMPS)/synth.done
 
-$(STAMPS)/synth.inputs: FORCE | $(STAMPS)/platform.done
+$(STAMPS)/synth.inputs: FORCE | $(PLATFORM_STAMPS)/platform.done
 	$(call stamp,synth,tools/synth.tcl $(DESIGN_JSON) $(RTL_FILES) $(RTL_INCLUDES) $(SDC_FILE) \
-	  $(STAMPS)/platform.inputs,CHANNELS=$(CHANNELS))
+	  $(PLATFORM_STAMPS)/platform.inputs,CHANNELS=$(CHANNELS))
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.inputs $(call unless_present,$(NETLIST))
 	rm -f $(NETLIST)
@@ -84,7 +104,7 @@ floorplan: $(STAMPS)/floorplan.done
 
 $(STAMPS)/floorplan.inputs: FORCE | $(STAMPS)/synth.done
 	$(call require_hooks,$(FLOORPLAN_HOOKS))
-	$(call stamp,floorplan,flow/config.mk $(FLOORPLAN_HOOKS) $(NETLIST) $(SDC_FILE) $(STAMPS)/platform.inputs)
+	$(call stamp,floorplan,flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG)) $(FLOORPLAN_HOOKS) $(NETLIST) $(SDC_FILE) $(PLATFORM_STAMPS)/platform.inputs)
 
 $(FLOW_WORK)/dont_use.tcl:
 	@mkdir -p $(FLOW_WORK)
@@ -148,7 +168,7 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.inputs $(call unless_present,$(RESULTS)/4_cts.
 # global routing, with its repair, antenna repair and a timing report; detailed routing starts only
 # from a global route that the report passes
 GRT_HOOKS = flow/grt_report.tcl
-GRT_REPORT = $(FLOW_WORK)/reports/asap7/brenta_era/base/5_1_grt_timing.txt
+GRT_REPORT = $(FLOW_WORK)/reports/asap7/$(LEVEL)/base/5_1_grt_timing.txt
 
 grt: $(STAMPS)/grt.done
 
@@ -184,7 +204,7 @@ BASE_SPEF = $(RESULTS)/6_final.spef
 # The layout that sign-off, the views and the checks of the final layout read: base is the flow's own
 # (release 1.0), eco the one that the timing ECO builds from it (release 1.1).
 LAYOUT ?= eco
-LAYOUT_RESULTS = $(FLOW_WORK)/results/asap7/brenta_era/$(LAYOUT)
+LAYOUT_RESULTS = $(FLOW_WORK)/results/asap7/$(LEVEL)/$(LAYOUT)
 LAYOUT_DONE = $(STAMPS)/$(if $(filter eco,$(LAYOUT)),eco,finish).done
 FINAL_DB = $(LAYOUT_RESULTS)/6_final.odb
 FINAL_DEF = $(LAYOUT_RESULTS)/6_final.def
@@ -216,7 +236,7 @@ check-gds-layers:
 	@test -f $(FINAL_GDS) || { echo "check-gds-layers: no final GDS, run make finish" >&2; exit 1; }
 	$(CHECK_GDS_LAYERS) $(FINAL_GDS)
 
-GDS_CASES = build/test/gds_layers
+GDS_CASES = $(LEVEL_BUILD)/test/gds_layers
 
 # the two small layouts are written at test time, so that no GDS is committed
 test-check-gds-layers:
@@ -231,7 +251,7 @@ test-check-gds-layers:
 # wires) or on the final layout (CLOCK_STAGE=final, the final SPEF), as they stand, without rebuilding them
 CLOCK_STAGE ?= cts
 CLOCK_DB = $(if $(filter final,$(CLOCK_STAGE)),$(LAYOUT_RESULTS)/6_final,$(RESULTS)/4_cts)
-CLOCK_REPORT = $(FLOW_WORK)/reports/asap7/brenta_era/$(if $(filter final,$(CLOCK_STAGE)),$(LAYOUT),base)/clock_$(CLOCK_STAGE).rpt
+CLOCK_REPORT = $(FLOW_WORK)/reports/asap7/$(LEVEL)/$(if $(filter final,$(CLOCK_STAGE)),$(LAYOUT),base)/clock_$(CLOCK_STAGE).rpt
 
 clock-report:
 	@test -f $(CLOCK_DB).odb || { echo "clock-report: no $(CLOCK_DB).odb, run the flow first" >&2; exit 1; }
@@ -243,7 +263,7 @@ clock-report:
 
 # IR sources at both ends of every M7 strap, from the final DEF; the sign-off configuration must list
 # exactly these
-POWER_SOURCES = $(FLOW_WORK)/reports/asap7/brenta_era/$(LAYOUT)/power_sources.toml
+POWER_SOURCES = $(FLOW_WORK)/reports/asap7/$(LEVEL)/$(LAYOUT)/power_sources.toml
 
 power-sources:
 	@test -f $(FINAL_DEF) || { echo "power-sources: no final DEF, run make finish" >&2; exit 1; }
@@ -272,7 +292,7 @@ signoff: $(LAYOUT_DONE)
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=final || status=1; \
 	passed=0; failed=0; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check CORRELATE_SIGNOFF=build/signoff/brenta_era; then passed=$$((passed + 1)); \
+	  if $(MAKE) --no-print-directory $$check CORRELATE_SIGNOFF=build/signoff/$(LEVEL); then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); status=1; echo "FAIL $$check"; fi; \
 	done; \
 	echo "own checks: $$passed passed, $$failed failed"; \
@@ -285,7 +305,7 @@ report-place:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_6_report_place
 
 # tests
-test-stack: $(STAMPS)/platform.done
+test-stack: $(PLATFORM_STAMPS)/platform.done
 	@mkdir -p build/platform/test
 	tclsh scripts/stack_setup.tcl --check $(KIT)/lef/asap7_tech_1x_201209.lef > build/platform/test/kit_lef.log; \
 	  test $$? -eq 1 || { echo "the unmodified kit LEF passed the stack check" >&2; exit 1; }

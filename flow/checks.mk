@@ -1,8 +1,10 @@
-SIGNOFF_CONFIG = signoff/brenta_era.toml
+SIGNOFF_CONFIG = signoff/$(LEVEL).toml
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 PLACED_DB = $(RESULTS)/3_3_place_gp.odb
 PLACED_DEF = $(RESULTS)/3_3_place_gp.def
-CI_DIR = build/ci
+# the floorplan check reads the block's settings and then the level's own
+FLOORPLAN_CONFIGS = flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG))
+CI_DIR = $(LEVEL_BUILD)/ci
 SIGNOFF_JOBS ?=
 signoff_jobs = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
@@ -26,18 +28,18 @@ early: $(PLACED_DEF)
 # floorplan and scan targets of the placed layout
 check-floorplan: $(PLACED_DEF)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_3_check_floorplan \
-	  FLOORPLAN_CHECK_DESIGN=$(CURDIR)/$(PLACED_DEF) FLOORPLAN_CHECK_CONFIG=$(CURDIR)/flow/config.mk \
+	  FLOORPLAN_CHECK_DESIGN=$(CURDIR)/$(PLACED_DEF) FLOORPLAN_CHECK_CONFIG="$(addprefix $(CURDIR)/,$(FLOORPLAN_CONFIGS))" \
 	  FLOORPLAN_CHECK_CHAINS=$(CURDIR)/$(FLOW_WORK)/scan_chains.txt
 
 # the same targets on the final layout: utilization, macros, pins, layers, SLVT share and chains
 final-floorplan:
 	@test -f $(FINAL_DEF) || { echo "final-floorplan: no final DEF, run make finish" >&2; exit 1; }
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=6_check_floorplan \
-	  FLOORPLAN_CHECK_DESIGN=$(CURDIR)/$(FINAL_DEF) FLOORPLAN_CHECK_CONFIG=$(CURDIR)/flow/config.mk \
+	  FLOORPLAN_CHECK_DESIGN=$(CURDIR)/$(FINAL_DEF) FLOORPLAN_CHECK_CONFIG="$(addprefix $(CURDIR)/,$(FLOORPLAN_CONFIGS))" \
 	  FLOORPLAN_CHECK_CHAINS=$(CURDIR)/$(FLOW_WORK)/scan_chains.txt
 
 # the same check must fail on a macro turned R180 and a pin on the south edge
-test-check-floorplan: $(STAMPS)/platform.done
+test-check-floorplan: $(PLATFORM_STAMPS)/platform.done
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=test_check_floorplan \
 	  FLOORPLAN_CHECK_DESIGN=$(CURDIR)/tests/cases/floorplan/macro_r180_pin_south.def \
 	  FLOORPLAN_CHECK_CONFIG=$(CURDIR)/tests/cases/floorplan/flow_settings.mk \

@@ -2,8 +2,8 @@
 CORRELATE_DB ?= $(FINAL_DB)
 CORRELATE_SPEF ?= $(FINAL_SPEF)
 CORRELATE_DEF ?= $(FINAL_DEF)
-CORRELATE_SIGNOFF ?= build/so_timing
-CORRELATE_DIR ?= build/correlate
+CORRELATE_SIGNOFF ?= $(LEVEL_BUILD)/so_timing
+CORRELATE_DIR ?= $(LEVEL_BUILD)/correlate
 CORRELATE_CASES = tests/cases/correlate
 
 .PHONY: so-timing correlate test-correlate
@@ -39,5 +39,5 @@ test-correlate:
 	  --def $(CORRELATE_CASES)/layout.def; \
 	  test $$? -eq 1 || { echo "the comparison took the frozen check's start for the timed layout" >&2; exit 1; }
 	$(PYTHON_EXE) scripts/correlate_table.py --flow $(CORRELATE_CASES)/agree --signoff $(CORRELATE_CASES)/report_frozen.json \
-	  --def $(CORRELATE_CASES)/layout.def --frozen-start build/flow/results/asap7/brenta_era/base/6_final.def
+	  --def $(CORRELATE_CASES)/layout.def --frozen-start $(FLOW_WORK)/results/asap7/$(LEVEL)/base/6_final.def
 	@echo "the comparison leaves out the frozen check's start only when told which it is"

@@ -1,5 +1,5 @@
 GDS_IDENTITY = $(PYTHON_EXE) scripts/gds_identity.py
-GDS_IDENTITY_CASES = build/test/gds_identity
+GDS_IDENTITY_CASES = $(LEVEL_BUILD)/test/gds_identity
 
 .PHONY: gds-identity test-gds-identity
 

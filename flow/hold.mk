@@ -1,8 +1,8 @@
-HOLD_REPORT_DIR = $(FLOW_WORK)/reports/asap7/brenta_era/$(LAYOUT)
+HOLD_REPORT_DIR = $(FLOW_WORK)/reports/asap7/$(LEVEL)/$(LAYOUT)
 HOLD_CELLS_DB ?= $(FINAL_DB)
 HOLD_CELLS_NAME ?= $(basename $(notdir $(HOLD_CELLS_DB)))
 HOLD_CELLS_REPORT ?= $(HOLD_REPORT_DIR)/hold_cells_$(HOLD_CELLS_NAME).rpt
-HOLD_TEST_WORK = build/test/hold_cells
+HOLD_TEST_WORK = $(LEVEL_BUILD)/test/hold_cells
 
 .PHONY: hold-cells test-hold-cells
 
@@ -21,7 +21,7 @@ hold-cells:
 # endpoint, and must sort the buffers of a two-flop chain.
 HOLD_CASES = tests/cases/hold_cells
 
-test-hold-cells: $(STAMPS)/platform.done
+test-hold-cells: $(PLATFORM_STAMPS)/platform.done
 	@mkdir -p $(HOLD_TEST_WORK)
 	@for case in no_hold_buffers unloaded_hold_buffer; do \
 	  $(call hold_cells_run,$(HOLD_CASES)/$$case.def,$(HOLD_TEST_WORK)/$$case.rpt,test_hold_cells_$$case) \
@@ -40,7 +40,7 @@ test-hold-cells: $(STAMPS)/platform.done
 
 # a count of a sign-off run's hold checks under +10 and +15 ps, by mode, corner and endpoint kind
 # (scan input, port input, register to register, macro input, port output); a report, not a check
-HOLD_CENSUS_RUN ?= build/signoff/brenta_era
+HOLD_CENSUS_RUN ?= build/signoff/$(LEVEL)
 HOLD_CENSUS_ENDPOINTS ?=
 .PHONY: hold-census
 hold-census:

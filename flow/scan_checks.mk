@@ -3,8 +3,8 @@ include tools/sim.mk
 SCAN_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
 SCAN_CHAIN_LIST ?= $(FLOW_WORK)/scan_chains.txt
 SCAN_CHAIN_FLOPS ?= $(FLOW_WORK)/scan_chain_flops.txt
-SCAN_WORK ?= build/scan/shift
-SCAN_TEST_WORK = build/scan/test
+SCAN_WORK ?= $(LEVEL_BUILD)/scan/shift
+SCAN_TEST_WORK = $(LEVEL_BUILD)/scan/test
 CELL_MODEL_DIR = $(KIT)/verilog/stdcell
 MACRO_MODELS = $(foreach macro,$(call json_list,$(DESIGN_JSON),macros),tb/macros/$(macro).sv)
 SCAN_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -83,9 +83,9 @@ test-scan-shift:
 
 # four-state run of the RTL from X
 FOUR_STATE_RTL ?= $(RTL_FILES)
-FOUR_STATE_WORK ?= build/scan/four_state
+FOUR_STATE_WORK ?= $(LEVEL_BUILD)/scan/four_state
 FOUR_STATE_NETLIST ?= $(SCAN_NETLIST)
-FOUR_STATE_NETLIST_WORK ?= build/scan/four_state_netlist
+FOUR_STATE_NETLIST_WORK ?= $(LEVEL_BUILD)/scan/four_state_netlist
 
 four-state:
 	@test -n "$(FOUR_STATE_RTL)" || { echo "four-state: no RTL files in $(DESIGN_JSON)" >&2; exit 1; }

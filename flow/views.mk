@@ -1,5 +1,5 @@
 # hand-off views of the routed block
-VIEWS = build/views
+VIEWS = $(LEVEL_BUILD)/views
 VIEWS_WORK = $(VIEWS)/work
 VIEW_SOURCE ?= $(LAYOUT_RESULTS)
 VIEW_DB = $(VIEW_SOURCE)/6_final.odb

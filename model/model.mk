@@ -1,6 +1,6 @@
 # protocol models, run outside CI
 
-MODEL_DIR = build/model
+MODEL_DIR = $(LEVEL_BUILD)/model
 MODEL_SOURCES = model/murphi
 MODEL_LIMIT = 300
 RUMUR ?= rumur

@@ -119,10 +119,14 @@ report aspect [expr {abs($aspect / 1.6 - 1.0) <= 0.02}] \
 # outline
 # The die and core boxes are fixed in the flow settings, so that every run and both copies in the NPU
 # share one outline.
+# a level's settings may follow the block's, so the files are read in order and the last setting holds
 if {[catch {
-  set channel [open $config_file r]
-  set config_text [read $channel]
-  close $channel
+  set config_text ""
+  foreach file $config_file {
+    set channel [open $file r]
+    append config_text [read $channel] "\n"
+    close $channel
+  }
 } message]} {
   report outline 0 "$config_file: $message"
   set config_text ""
@@ -325,9 +329,12 @@ report pins [expr {$faults eq {}}] [expr {$faults eq {} ? \
 # routing layers
 set faults {}
 if {[catch {
-  set handle [open $config_file]
-  set text [read $handle]
-  close $handle
+  set text ""
+  foreach file $config_file {
+    set handle [open $file]
+    append text [read $handle] "\n"
+    close $handle
+  }
 } message]} {
   lappend faults "can't read $config_file"
 } else {

@@ -2,6 +2,7 @@
 """Round decisions and the round check of the post-route timing ECO."""
 
 import argparse
+import math
 import sys
 
 CORNERS = ("slow", "typical", "fast")
@@ -85,13 +86,14 @@ def misses(report, start, args, limit):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("action", choices=("next", "best", "check"))
+    parser.add_argument("action", choices=("next", "best", "check", "bound"))
     parser.add_argument("reports", nargs="+")
     parser.add_argument("--start", help="the report of the ECO start")
     parser.add_argument("--goal", type=float, default=10.0, help="hold slack goal, ps")
     parser.add_argument("--edit-below", type=float, default=11.0, help="hold slack under which a round edits, ps")
     parser.add_argument("--setup-bound", type=float, default=62.0, help="functional setup bound at SS, ps")
     parser.add_argument("--overflow-bound", type=int, default=5, help="overflow tracks allowed")
+    parser.add_argument("--margin", type=float, default=5.0, help="setup kept for rerouting by bound, ps")
     args = parser.parse_args()
 
     try:
@@ -103,6 +105,14 @@ def main():
 
 def decide(args):
     reports = [read_report(path) for path in args.reports]
+
+    # bound: the start's setup WNS at SS less the rerouting margin, never below zero
+    if args.action == "bound":
+        if len(reports) != 1:
+            print("eco check: FAIL bound takes the start's report alone")
+            return 1
+        print(f"{max(0.0, math.floor((reports[0]['setup']['slow'] - args.margin) * 100) / 100):.2f}")
+        return 0
     start = read_report(args.start) if args.start else None
 
     # next: another round is needed unless the last layout already meets every aim
