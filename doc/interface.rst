@@ -8,7 +8,9 @@ internal structure is in the specification.
 
 The core runs on ``core_clk``. Only the register ring node runs on
 ``ring_clk``. ``CHANNELS`` (48 to 64) is the number of channels; channel
-numbers at or above it are invalid.
+numbers at or above it are invalid. The block is released at 48 channels as
+``brenta_era`` and at 64 channels as ``brenta_era_c64``, and where the two
+differ this document gives both.
 
 Ports
 -----
@@ -210,19 +212,53 @@ beat followed by another). A sustained stream of packets of two or more beats,
 each an even number of beats long, is accepted at one beat per cycle.
 
 A channel is full when it holds its share of rows (register ``CH_CFG.share``).
-``ing_afull[c]`` is high when channel c holds at least ``share - 3`` rows, or
-when it holds at least ``POOL_CFG.guarantee`` rows and the unreserved free
-rows are down to ``POOL_CFG.reserve``. Each channel that holds fewer than
-``guarantee + 3`` rows reserves the difference (its guarantee and an allowance
-of three rows for beats already on their way), and the unreserved free rows
-are the free rows less the sum of these reservations over all channels. A
-row is 128 bytes (two beats), and a packet always starts a new row. After the
-source sees ``ing_afull[c]`` high at the pins, it sends no beat on channel c
-except the one that completes the row in progress. A source that keeps this
+A row is 128 bytes (two beats), and a packet always starts a new row. The
+allowance A is the number of rows that may still reach a channel after its
+``ing_afull`` bit rises, 3 at 48 channels and 2 at 64. ``ing_afull[c]`` is
+high when channel c holds at least ``share - A`` rows, or when it holds at
+least ``POOL_CFG.guarantee`` rows and the unreserved free rows are down to
+``POOL_CFG.reserve``. Each channel that holds fewer than ``guarantee + A``
+rows reserves the difference (its guarantee and the allowance), and the
+unreserved free rows are the free rows less the sum of these reservations
+over all channels.
+
+If ``ing_afull[c]`` is high at the pins in cycle t, the source transfers no
+beat on channel c in cycle t+1 that starts a row. The beat that completes the
+row in progress is allowed. A beat that waits at the pins with ``ing_ready``
+low is judged in the cycle in which it transfers. A source that keeps this
 rule never loses a beat, and channels that hold fewer than their guarantee are
-never held off by others, as long as ``CHANNELS * (guarantee + 3) + reserve``
-is at most 256. The reset values (guarantee 2, reserve 8) give 248 at 48
-channels. Software that raises the guarantee must keep to this bound.
+never held off by others, as long as ``CHANNELS * (guarantee + A) + reserve``
+is at most 256. Software that raises the guarantee must keep to this bound.
+
+.. list-table:: Almost-full loop and buffer share
+   :header-rows: 1
+
+   * -
+     - 48 channels
+     - 64 channels
+   * - rows counted
+     - at the row's allocation, in the cycle in which its first beat is decoded in the input register (the cycle after the pins, unless the beat waits)
+     - as at 48 channels
+   * - cycles from a row's count to ``ing_afull`` at the pins
+     - 1 by the share, 3 by the pool
+     - 1 by the share, 3 by the pool
+   * - breach: ``ing_afull[c]`` high at the pins in
+     - each of the four cycles before the beat
+     - the cycle before the beat
+   * - allowance A
+     - 3 rows
+     - 2 rows
+   * - reset values: guarantee, reserve, share
+     - 2, 8, 10 rows
+     - 1, 8, 8 rows
+   * - ``CHANNELS * (guarantee + A) + reserve`` at the reset values
+     - 48 x 5 + 8 = 248
+     - 64 x 3 + 8 = 200
+
+At 64 channels the breach rule is the source's rule itself, and a source that
+keeps it adds at most two rows to a channel after its ``ing_afull`` bit rises.
+At 48 channels a source that keeps the rule adds at most two rows as well, and
+the breach rule tolerates a later reaction.
 
 Errors at the input, each counted in its own counter:
 
@@ -241,7 +277,7 @@ Errors at the input, each counted in its own counter:
    * - beat without ``ing_sop`` on a channel with no open packet
      - the beat is dropped, and so is every later beat up to its EOP
      - ``DROP_ORPHAN``
-   * - beat that starts a new row on a channel whose ``ing_afull`` bit was high at the pins in each of the four cycles before it (a breach of the rule above), or when no row is free
+   * - beat that starts a new row on a channel whose ``ing_afull`` bit was high at the pins in each of the four cycles before it at 48 channels, or in the cycle before it at 64 (a breach of the rule above), or when no row is free
      - the beat and the rest of its packet are dropped, and the queued part of the packet is ended with an error
      - ``DROP_BREACH``
 
@@ -467,7 +503,7 @@ ignore writes. Reset values apply after a core reset.
    * - 0x0006
      - ``POOL_CFG``
      - RW
-     - 3:0 ``guarantee`` (2): rows per channel kept free of others; 12:8 ``reserve`` (8): rows kept for beats in flight
+     - 3:0 ``guarantee`` (2 at 48 channels, 1 at 64): rows per channel kept free of others; 12:8 ``reserve`` (8): rows kept for beats in flight
    * - 0x0008
      - ``DROP_CHANNEL``
      - RW

@@ -83,6 +83,40 @@ unit contract below. Each unit's own section follows.
 
 .. include:: spec/era_queues.rst
 
+Buffer share at 64 channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With an allowance of three rows, no setting at 64 channels keeps both a
+guarantee and a reserve within the pool. The 64-channel block therefore has an
+allowance of two rows, and its reset values are a guarantee of 1 and a reserve
+of 8 (64 x 3 + 8 = 200). The loop is shortened at the source's end. A row may
+not start after a single cycle of ``ing_afull`` at the pins, which is the
+source's own rule, so ``row_allowed`` follows ``afull_d1`` alone and the
+history flops ``afull_d2`` to ``afull_d4`` are not built. A source that keeps
+the rule adds at most two rows to a channel after its bit rises. Rows are still
+counted at the allocation, which already falls in the cycle in which the first
+beat is decoded in the input register. Counting them at the input register
+gains nothing, and counting them at the pins would put the row decode of the
+ingress on the input path and still leave three rows within a four-cycle
+breach rule.
+
+Reserving the allowance only for channels whose ``ing_afull`` bit is low was
+rejected. It gives the allowance back in the cycle in which the rows that it
+covers start to arrive. It also makes the reservations depend on ``ing_afull``,
+which depends on the pool rule, which depends on the reservations, so the pool
+rule could toggle, and the bins could no longer count them. Channels at XOFF
+that hold their share reserve nothing either way, so it would not help the
+case that rules out a guarantee of 0.
+
+The change is selected by ``CHANNELS`` > 48 in the queues (allowance, share
+rule, bins, level and history) and in the registers (reset value of the
+guarantee), and the 48-channel netlist is unchanged. The accounting above holds
+with 2 in place of 3. The level is ``guarantee`` + 2, bin b counts the channels
+that hold b + 2 rows or fewer, the counter resets to 256 - 2 x 64 = 128, and
+``ing_afull[c]`` rises at ``share`` - 2 rows. ``row_allowed[c]`` in cycle m is
+low when ``ing_afull[c]`` was high in cycle m-2. The ingress and its latency
+are the same at both sizes.
+
 .. include:: spec/era_picker.rst
 
 .. include:: spec/era_packer.rst

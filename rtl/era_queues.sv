@@ -66,7 +66,10 @@ module era_queues #(
   localparam int TAGS = 16;
   localparam int FREE_DEPTH = 8;
   localparam int BINS = 15;
-  localparam int ALLOWANCE = 3;
+  // above 48 channels a row may not start after a single cycle of ing_afull,
+  // which leaves two rows on their way instead of three
+  localparam bit SHORT_LOOP = CHANNELS > 48;
+  localparam int ALLOWANCE = SHORT_LOOP ? 2 : 3;
 
   localparam logic [1:0] OWN_IDLE = 2'd0;
   localparam logic [1:0] OWN_READING = 2'd1;
@@ -434,7 +437,7 @@ module era_queues #(
     assign held_small[c] = (held_r > 9'd19) ? 5'd19 : held_r[4:0];
 
     // the margins come from registers; the late alloc and free only choose
-    assign share_margin = {1'b0, held_r} + 10'd3 - {1'b0, ch_share[c]};
+    assign share_margin = {1'b0, held_r} + 10'(ALLOWANCE) - {1'b0, ch_share[c]};
     assign guarantee_margin = {1'b0, held_small[c]} - {2'd0, guarantee_q};
     assign grow = alloc_hit & !free_hit;
     assign shrink = free_hit & !alloc_hit;
@@ -564,8 +567,8 @@ module era_queues #(
     end
   end
 
-  // reservation bins: bin b counts the channels that hold b + 3 rows or
-  // fewer, because rows below the allowance are reserved at every guarantee
+  // reservation bins: bin b counts the channels that hold b + ALLOWANCE rows
+  // or fewer, because rows below the allowance are reserved at every guarantee
   always_comb begin
     for (int b = 0; b < BINS; b++) begin
       bin_next[b] = bin_q[b];
@@ -590,7 +593,7 @@ module era_queues #(
   assign step_up = guarantee_q < pool_guarantee;
   assign step_down = guarantee_q > pool_guarantee;
 
-  // level_q is guarantee_q + 3. A step takes its bin before the event of
+  // level_q is guarantee_q + ALLOWANCE. A step takes its bin before the event of
   // the cycle and judges the event at the new level instead, which counts
   // the same and keeps the bin update off the path to pool_low_q. A step
   // never indexes past bin 14
@@ -642,17 +645,23 @@ module era_queues #(
         if (rst || core_busy) begin
           afull_q[c] <= 1'b1;
           afull_d1_q[c] <= 1'b0;
-          afull_d2_q[c] <= 1'b0;
-          afull_d3_q[c] <= 1'b0;
-          afull_d4_q[c] <= 1'b0;
+          if (!SHORT_LOOP) begin
+            afull_d2_q[c] <= 1'b0;
+            afull_d3_q[c] <= 1'b0;
+            afull_d4_q[c] <= 1'b0;
+          end
           row_allowed_q[c] <= 1'b0;
         end else begin
           afull_q[c] <= afull_next[c];
           afull_d1_q[c] <= afull_q[c];
-          afull_d2_q[c] <= afull_d1_q[c];
-          afull_d3_q[c] <= afull_d2_q[c];
-          afull_d4_q[c] <= afull_d3_q[c];
-          row_allowed_q[c] <= !(afull_d1_q[c] & afull_d2_q[c] & afull_d3_q[c] & afull_d4_q[c]) & (pool_free_next != 9'd0);
+          if (SHORT_LOOP) begin
+            row_allowed_q[c] <= !afull_d1_q[c] & (pool_free_next != 9'd0);
+          end else begin
+            afull_d2_q[c] <= afull_d1_q[c];
+            afull_d3_q[c] <= afull_d2_q[c];
+            afull_d4_q[c] <= afull_d3_q[c];
+            row_allowed_q[c] <= !(afull_d1_q[c] & afull_d2_q[c] & afull_d3_q[c] & afull_d4_q[c]) & (pool_free_next != 9'd0);
+          end
         end
       end
 

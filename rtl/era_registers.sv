@@ -48,6 +48,7 @@ module era_registers #(
 
   localparam logic [7:0] CAL_PAGES_RESET = 8'((CHANNELS + 15) / 16);
   localparam logic [8:0] SHARE_RESET = 9'(512 / CHANNELS);
+  localparam logic [3:0] GUARANTEE_RESET = (CHANNELS > 48) ? 4'd1 : 4'd2;
 
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_CONTROL = 16'h0001;
@@ -191,7 +192,7 @@ module era_registers #(
       short_words_q <= 7'd8;
       wheel_tick_q <= 16'd16;
       cal_pages_q <= CAL_PAGES_RESET[3:0];
-      pool_guarantee <= 4'd2;
+      pool_guarantee <= GUARANTEE_RESET;
       pool_reserve <= 5'd8;
     end else if (write_strobe) begin
       if (cfg_addr == ADDR_CONTROL) begin
