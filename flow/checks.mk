@@ -51,10 +51,13 @@ test-check-floorplan: $(PLATFORM_STAMPS)/platform.done
 # and then starts early beside its other steps. Early is told that the DEF is current (-o), so that it
 # never walks the stamp chain while another step of the lane does, and it is not started after a failed
 # gpl step, which would leave an old DEF in place.
-CI_FUNCTION_STEPS = function
+CI_FUNCTION_STEPS = function c64-function
 CI_SIM_STEPS = four-state test-four-state test-check-gds-layers test-gds-identity test-correlate test-eco-check
 CI_PLACED_STEPS = test-check-place eqcheck check-floorplan test-stack test-check-floorplan test-hold-cells
-CI_STEPS = $(CI_FUNCTION_STEPS) $(CI_SIM_STEPS) gpl early $(CI_PLACED_STEPS)
+# The derivative's lane synthesizes and places it, and runs sign-off's early run and the floorplan and
+# scan check on it. Its bench runs follow the block's function step, without coverage and mutants.
+CI_C64_STEPS = c64-check-floorplan
+CI_STEPS = $(CI_FUNCTION_STEPS) $(CI_SIM_STEPS) gpl early $(CI_PLACED_STEPS) c64-gpl c64-early $(CI_C64_STEPS)
 
 # Six jobs is the most that either sign-off run starts at once on this design (six timing runs early,
 # six mutant runs), so neither waits. Both runs and the equivalence check's two threads take 14 cores.
@@ -63,6 +66,12 @@ CI_SIGNOFF_JOBS ?= 6
 ci_goals_function = function SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS)
 ci_goals_gpl = gpl placed-def
 ci_goals_early = early SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) -o $(PLACED_DEF)
+C64 = LEVEL=brenta_era_c64
+C64_PLACED_DEF = build/brenta_era_c64/flow/results/asap7/brenta_era_c64/base/3_3_place_gp.def
+ci_goals_c64-function = function $(C64) FUNCTION_CHECKS=lock,design,bench SIGNOFF_JOBS=2
+ci_goals_c64-gpl = gpl placed-def $(C64)
+ci_goals_c64-early = early $(C64) SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) -o $(C64_PLACED_DEF)
+ci_goals_c64-check-floorplan = check-floorplan $(C64) -o $(C64_PLACED_DEF)
 
 # $(call ci_step,STEP): its log, and its verdict and seconds in STEP.result
 ci_step = start=$$(date +%s); \
@@ -82,6 +91,11 @@ ci:
 	  if [ "$$result" = PASS ]; then { $(call ci_step,early); } & \
 	  else echo "early: not run, because the gpl step failed" | tee $(CI_DIR)/early.log; echo "FAIL 0" > $(CI_DIR)/early.result; fi; \
 	  $(call ci_lane,$(CI_PLACED_STEPS)) wait; } & \
+	{ $(call ci_step,c64-gpl); \
+	  if [ "$$result" = PASS ]; then { $(call ci_step,c64-early); } & \
+	  else echo "c64-early: not run, because the c64-gpl step failed" | tee $(CI_DIR)/c64-early.log; \
+	    echo "FAIL 0" > $(CI_DIR)/c64-early.result; fi; \
+	  $(call ci_lane,$(CI_C64_STEPS)) wait; } & \
 	wait; \
 	echo; \
 	passed=0; failed=0; \

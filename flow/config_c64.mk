@@ -12,3 +12,15 @@ export SCAN_CHAIN_DIR = $(WORK_HOME)
 # sites by 741 rows, 1.6:1, from the trial placement at 48%, with the block's margins.
 export DIE_AREA = 0 0 321.946 202.236
 export CORE_AREA = 1.026 1.080 320.922 201.150
+
+# placement
+# At the block's 0.50 the derivative's queue logic piled up in the middle of the core, and global
+# routing left 19 gcell edges over the derated capacity, 15 of them within 15 um of the core's centre,
+# while the north-east corner stayed empty. A lower target density caps that pile-up.
+export PLACE_DENSITY = 0.45
+
+# routing
+# At 0.45 seven of the eleven edges over the derated capacity lie at the pin edges of the macros
+# (M4 pin access, 6 tracks against 7), and one lies in the centre. Each is one track over, with free
+# tracks under the derating, so detailed routing starts with up to twelve.
+export ROUTE_MAX_OVERFLOW = 12

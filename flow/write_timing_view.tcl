@@ -15,4 +15,4 @@ read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)
 
-write_timing_model -library_name brenta_era_$corner -cell_name brenta_era $::env(VIEW_LIB)
+write_timing_model -library_name $::env(VIEW_NAME)_$corner -cell_name $::env(VIEW_NAME) $::env(VIEW_LIB)

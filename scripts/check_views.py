@@ -18,6 +18,7 @@ EDGE_PLAN = [
     (re.compile(r"^(ring_|scan_|core_clk$|core_rst_n$)"), "north", {"M5"}),
 ]
 MODES = {"func": "0", "shift": "1"}
+NAME = "brenta_era"
 PHYSICAL_CELLS = re.compile(r"^\s*(FILLER|DECAP|TAPCELL)\w*\s", re.MULTILINE)
 
 
@@ -174,11 +175,11 @@ def clock_to_output(pins):
 
 def check_liberty(path, corner, ports, errors):
     library = parse_liberty(path.read_text())
-    if library.args[0] != f"brenta_era_{corner}":
-        errors.append(f"{path.name}: library {library.args[0]}, expected brenta_era_{corner}")
-    cells = [cell for cell in library.children("cell") if cell.args[0] == "brenta_era"]
+    if library.args[0] != f"{NAME}_{corner}":
+        errors.append(f"{path.name}: library {library.args[0]}, expected {NAME}_{corner}")
+    cells = [cell for cell in library.children("cell") if cell.args[0] == NAME]
     if len(cells) != 1:
-        errors.append(f"{path.name}: no cell brenta_era")
+        errors.append(f"{path.name}: no cell {NAME}")
         return {}
     pins = liberty_pins(cells[0])
     missing = sorted(set(ports) - set(pins))
@@ -252,8 +253,8 @@ def pin_edge(rect, width, height):
 
 def check_lef(path, ports, errors, placed=None):
     text = path.read_text()
-    if not re.search(r"^MACRO brenta_era\s*$", text, re.MULTILINE):
-        errors.append(f"{path.name}: no MACRO brenta_era")
+    if not re.search(rf"^MACRO {NAME}\s*$", text, re.MULTILINE):
+        errors.append(f"{path.name}: no MACRO {NAME}")
         return
     size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, re.MULTILINE)
     if not size:
@@ -321,8 +322,8 @@ def check_spef(path, errors):
         head = handle.read(4096).decode(errors="replace")
         handle.seek(max(0, path.stat().st_size - 4096))
         tail = handle.read().decode(errors="replace")
-    if not head.startswith("*SPEF") or '*DESIGN "brenta_era"' not in head:
-        errors.append(f"{path.name}: no SPEF header for brenta_era")
+    if not head.startswith("*SPEF") or f'*DESIGN "{NAME}"' not in head:
+        errors.append(f"{path.name}: no SPEF header for {NAME}")
     if not tail.rstrip().endswith("*END"):
         errors.append(f"{path.name}: does not end with a whole net")
 
@@ -345,11 +346,14 @@ def main():
                         help="final DEF, whose pins the abstract LEF must match")
     parser.add_argument("--max-clock-to-output", type=float, default=2000.0,
                         help="largest plausible clock-to-output at any corner, in ps")
+    parser.add_argument("--name", default="brenta_era", help="the level: its cell, macro and file names")
     args = parser.parse_args()
+    global NAME
+    NAME = args.name
 
-    names = ["brenta_era.gds", "brenta_era.lef", "brenta_era.v"]
-    names += [f"brenta_era_{corner}.{kind}" for kind in ("lib", "spef") for corner in CORNERS]
-    names += [f"brenta_era_{mode}.sdc" for mode in MODES]
+    names = [f"{NAME}.gds", f"{NAME}.lef", f"{NAME}.v"]
+    names += [f"{NAME}_{corner}.{kind}" for kind in ("lib", "spef") for corner in CORNERS]
+    names += [f"{NAME}_{mode}.sdc" for mode in MODES]
 
     errors = []
     print(f"{'View':<24} {'Bytes':>12}")
@@ -364,22 +368,22 @@ def main():
     present = {name for name in names if (args.views / name).is_file() and (args.views / name).stat().st_size}
 
     ports = None
-    if "brenta_era.v" in present:
-        text = (args.views / "brenta_era.v").read_text()
+    if f"{NAME}.v" in present:
+        text = (args.views / f"{NAME}.v").read_text()
         try:
-            ports = netlist_ports(text, "brenta_era")
+            ports = netlist_ports(text, NAME)
         except ParseError as error:
-            errors.append(f"brenta_era.v: {error}")
+            errors.append(f"{NAME}.v: {error}")
         if PHYSICAL_CELLS.search(text):
-            errors.append("brenta_era.v: holds fill, decap or tap cells")
-    if "brenta_era.gds" in present:
-        with (args.views / "brenta_era.gds").open("rb") as handle:
+            errors.append(f"{NAME}.v: holds fill, decap or tap cells")
+    if f"{NAME}.gds" in present:
+        with (args.views / f"{NAME}.gds").open("rb") as handle:
             if handle.read(4) != b"\x00\x06\x00\x02":
-                errors.append("brenta_era.gds: no GDS header record")
+                errors.append(f"{NAME}.gds: no GDS header record")
 
     if ports is not None:
         print(f"netlist ports: {len(ports)} bits")
-        if "brenta_era.lef" in present:
+        if f"{NAME}.lef" in present:
             placed = None
             if args.def_file is not None:
                 try:
@@ -387,13 +391,13 @@ def main():
                 except (OSError, ParseError, ValueError, IndexError) as error:
                     errors.append(f"{args.def_file.name}: cannot be read ({error})")
             try:
-                check_lef(args.views / "brenta_era.lef", ports, errors, placed)
+                check_lef(args.views / f"{NAME}.lef", ports, errors, placed)
             except (ParseError, ValueError, IndexError) as error:
-                errors.append(f"brenta_era.lef: cannot be read ({error})")
+                errors.append(f"{NAME}.lef: cannot be read ({error})")
         by_corner = {}
         medians = {}
         for corner in CORNERS:
-            name = f"brenta_era_{corner}.lib"
+            name = f"{NAME}_{corner}.lib"
             if name not in present:
                 continue
             try:
@@ -420,11 +424,11 @@ def main():
                               + " ps)")
 
     for corner in CORNERS:
-        if f"brenta_era_{corner}.spef" in present:
-            check_spef(args.views / f"brenta_era_{corner}.spef", errors)
+        if f"{NAME}_{corner}.spef" in present:
+            check_spef(args.views / f"{NAME}_{corner}.spef", errors)
     for mode in MODES:
-        if f"brenta_era_{mode}.sdc" in present:
-            check_sdc(args.views / f"brenta_era_{mode}.sdc", mode, errors)
+        if f"{NAME}_{mode}.sdc" in present:
+            check_sdc(args.views / f"{NAME}_{mode}.sdc", mode, errors)
 
     for error in errors:
         print(f"check_views: FAIL {error}")

@@ -77,12 +77,12 @@ def evaluate(table, library_templates, load):
     return interpolate(first[0], along, first[1])
 
 
-def liberty_arcs(path, clocks):
+def liberty_arcs(path, clocks, name):
     """{(kind, port, edge): value} of the sampled ports' arcs to their clocks."""
     library = parse_liberty(path.read_text())
-    cells = [cell for cell in library.children("cell") if cell.args[0] == "brenta_era"]
+    cells = [cell for cell in library.children("cell") if cell.args[0] == name]
     if len(cells) != 1:
-        raise ParseError(f"{path.name}: no cell brenta_era")
+        raise ParseError(f"{path.name}: no cell {name}")
     library_templates = templates(library)
     pins = liberty_pins(cells[0])
     arcs = {}
@@ -116,6 +116,7 @@ def main():
     parser.add_argument("--tolerance", type=float, required=True, help="largest difference allowed, in ps")
     parser.add_argument("--early-derate", type=float, required=True, help="the top's early cell derate")
     parser.add_argument("--late-derate", type=float, required=True, help="the top's late cell derate")
+    parser.add_argument("--name", default="brenta_era", help="the level, whose cell the view holds")
     args = parser.parse_args()
 
     try:
@@ -124,7 +125,7 @@ def main():
         outputs = [pair.split(":") for pair in args.outputs.split()]
         clocks = {port: (clock, 0.0) for clock, port in inputs}
         clocks.update({port: (clock, load) for clock, port in outputs})
-        arcs = liberty_arcs(args.lib, clocks)
+        arcs = liberty_arcs(args.lib, clocks, args.name)
     except (OSError, ParseError, ValueError, IndexError, KeyError) as error:
         print(f"compare_timing_view: FAIL cannot compare ({error})")
         return 1

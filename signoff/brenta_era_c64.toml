@@ -13,6 +13,16 @@ synth = "build/brenta_era_c64/synth/brenta_era_c64.v"
 def = "build/brenta_era_c64/flow/results/asap7/brenta_era_c64/$layout/6_final.def"
 gds = "build/brenta_era_c64/flow/results/asap7/brenta_era_c64/$layout/6_final.gds"
 
+# The ECO adds delay cells to the routed layout of the flow and reroutes their nets, and nothing else.
+[frozen]
+start = "build/brenta_era_c64/flow/results/asap7/brenta_era_c64/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
+
+# hold margin that the block keeps for flat timing at the top
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
+
 [platform]
 lef = ["build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef",
        "build/platform/asap7_m7/lef/asap7sc7p5t_28_L_1x_220121a.lef",

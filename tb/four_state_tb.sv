@@ -29,10 +29,19 @@ module four_state_tb;
   logic [63:0]  ring_out_data;
   logic [5:0]   ring_node_id;
   logic         scan_en;
+`ifdef BRENTA_ERA_C64
+  logic [69:0]  scan_in;
+  logic [69:0]  scan_out;
+`else
   logic [63:0]  scan_in;
   logic [63:0]  scan_out;
+`endif
 
+`ifdef BRENTA_ERA_C64
+  brenta_era_c64 dut (.*);
+`else
   brenta_era dut (.*);
+`endif
 
   localparam realtime CORE_PERIOD = 1.176ns;
   localparam realtime RING_PERIOD = 10ns;

@@ -34,7 +34,11 @@ module scan_shift_tb;
   logic [SCAN_CHAINS-1:0] scan_in;
   logic [SCAN_CHAINS-1:0] scan_out;
 
+`ifdef BRENTA_ERA_C64
+  brenta_era_c64 dut (.*);
+`else
   brenta_era dut (.*);
+`endif
 
   // both clocks at the shift period, ring_clk 2 ns behind
   localparam realtime PERIOD = 10ns;

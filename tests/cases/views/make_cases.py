@@ -9,7 +9,7 @@ from pathlib import Path
 
 def link_all(views, folder):
     folder.mkdir(parents=True)
-    for path in sorted(views.glob("brenta_era*")):
+    for path in sorted(views.glob(f"{name}*")):
         if path.is_file():
             (folder / path.name).symlink_to(os.path.relpath(path.resolve(), folder.resolve()))
 
@@ -29,36 +29,41 @@ def remove_pin(text, name):
     sys.exit(f"make_cases: pin {name} is not closed")
 
 
-views = Path(sys.argv[1])
-cases = Path(sys.argv[2])
+arguments = sys.argv[1:]
+name = "brenta_era"
+if arguments[:1] == ["--name"]:
+    name = arguments[1]
+    arguments = arguments[2:]
+views = Path(arguments[0])
+cases = Path(arguments[1])
 
 pin_removed = cases / "pin_removed"
 link_all(views, pin_removed)
-(pin_removed / "brenta_era_TT.lib").unlink()
-text = (views / "brenta_era_TT.lib").read_text()
-(pin_removed / "brenta_era_TT.lib").write_text(remove_pin(text, "pcs_valid"))
+(pin_removed / f"{name}_TT.lib").unlink()
+text = (views / f"{name}_TT.lib").read_text()
+(pin_removed / f"{name}_TT.lib").write_text(remove_pin(text, "pcs_valid"))
 
 swapped = cases / "corners_swapped"
 link_all(views, swapped)
-for name, other in (("SS", "FF"), ("FF", "SS")):
-    (swapped / f"brenta_era_{name}.lib").unlink()
-    (swapped / f"brenta_era_{name}.lib").symlink_to(
-        os.path.relpath((views / f"brenta_era_{other}.lib").resolve(), swapped.resolve()))
+for corner, other in (("SS", "FF"), ("FF", "SS")):
+    (swapped / f"{name}_{corner}.lib").unlink()
+    (swapped / f"{name}_{corner}.lib").symlink_to(
+        os.path.relpath((views / f"{name}_{other}.lib").resolve(), swapped.resolve()))
 
-lef = (views / "brenta_era.lef").read_text()
+lef = (views / f"{name}.lef").read_text()
 
 m8_obstruction = cases / "lef_m8"
 link_all(views, m8_obstruction)
-(m8_obstruction / "brenta_era.lef").unlink()
+(m8_obstruction / f"{name}.lef").unlink()
 changed = re.sub(r"^(  OBS\n)", r"\1    LAYER M8 ;\n     RECT  10 10 20 20 ;\n", lef, count=1, flags=re.MULTILINE)
 if changed == lef:
     sys.exit("make_cases: no OBS in the LEF")
-(m8_obstruction / "brenta_era.lef").write_text(changed)
+(m8_obstruction / f"{name}.lef").write_text(changed)
 
 pin_moved = cases / "lef_pin_moved"
 link_all(views, pin_moved)
-(pin_moved / "brenta_era.lef").unlink()
+(pin_moved / f"{name}.lef").unlink()
 changed = re.sub(r"(^  PIN ing_valid\n(?:.*\n)*?      LAYER )M4( ;)", r"\1M6\2", lef, count=1, flags=re.MULTILINE)
 if changed == lef:
     sys.exit("make_cases: no M4 shape on pin ing_valid in the LEF")
-(pin_moved / "brenta_era.lef").write_text(changed)
+(pin_moved / f"{name}.lef").write_text(changed)
