@@ -4,7 +4,7 @@ PICTURE_WIDTH ?= 960
 PICTURE_WORK = $(FLOW_WORK)/pictures
 
 # cells coloured by unit, macros and the M7 straps, from the final DEF
-LAYOUT_PICTURE ?= doc/layout.png
+LAYOUT_PICTURE ?= $(if $(filter brenta_era,$(LEVEL)),doc/layout.png,doc/layout_c64.png)
 LAYOUT_PICTURE_DEF ?= $(FINAL_DEF)
 LAYOUT_PICTURE_LEFS ?= $(wildcard $(PLATFORM_COPY)/lef/*.lef)
 
