@@ -58,14 +58,14 @@
       "+test=latency",
       "+test=xoff",
       "+test=cancel",
-      "+test=pool",
+      "+test=isolation",
+      "+test=bound",
+      "+test=upper",
       "+test=pacing",
       "+test=calendar",
       "+test=bursts",
       "+test=resets",
-      "+test=malformed",
-      "+test=ring",
-      "+test=single"
+      "+test=malformed"
     ],
     "defines": {
       "BRENTA_ERA_C64": "1"

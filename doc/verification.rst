@@ -3,17 +3,20 @@ Brenta-ERA verification
 
 The block is verified by one self-checking testbench, ``brenta_era_tb``,
 written from the Brenta-ERA interface document alone. It instantiates
-``brenta_era`` as ``dut`` with its default parameters, drives every input and
+``brenta_era`` as ``dut`` with its default parameters, or ``brenta_era_c64``
+when it is built with the define ``BRENTA_ERA_C64``, drives every input and
 checks every output in every cycle. A transaction-level reference model, the
 package ``era_model_pkg``, holds what the far end must see.
 
 The testbench works for any ``CHANNELS`` from 48 to 64. Every run reads
 ``ID`` through the ring as soon as the ring serves requests after the first
-reset, and takes ``CHANNELS`` from bits 7:0. Channel ranges, reset values
-(``share``, ``CAL_PAGES``, ``CAL_ENTRY``), the mapped ``CH_*`` addresses and
-the high bits of ``ing_afull`` all follow from it. Arrays are sized for 64
-channels. When the reset values of ``POOL_CFG`` break the pool bound
-(``CHANNELS * (guarantee + 3) + reserve`` at most 256), the testbench
+reset, fails unless bits 7:0 give the channel count of the design it was
+built for, and takes ``CHANNELS`` from them. Channel ranges, reset values
+(``share``, ``guarantee``, ``CAL_PAGES``, ``CAL_ENTRY``), the allowance A,
+the breach window, the mapped ``CH_*`` addresses and the high bits of
+``ing_afull`` all follow from it. Arrays are sized for 64 channels. When the
+reset values of ``POOL_CFG`` break the pool bound
+(``CHANNELS * (guarantee + A) + reserve`` at most 256), the testbench
 lowers them before any traffic, and every ``POOL_CFG`` value that it writes
 with traffic running keeps the bound.
 
@@ -88,10 +91,10 @@ Checks in every cycle
    * - ``ing_afull``
      - bits at or above ``CHANNELS`` high in every cycle; all ones in reset
        and sweep; high when the lower bound of rows held has
-       met the rule (``share - 3``, or the guarantee with the unreserved free
+       met the rule (``share - A``, or the guarantee with the unreserved free
        rows down to ``POOL_CFG.reserve``) for 8 cycles, low when the upper
        bound has missed it for 8 cycles. The unreserved free rows are 256
-       less the sum over all channels of the rows held or ``guarantee + 3``,
+       less the sum over all channels of the rows held or ``guarantee + A``,
        whichever is more.
    * - ``ing_ready``
      - low in reset and sweep, high by 133 cycles after the release; at other
@@ -112,7 +115,8 @@ The rows held by a channel are bounded from the pins. The lower bound counts
 rows with data that no transferred burst control word has covered, less
 BurstMax plus one row while a burst of the channel is open. The upper bound
 adds rows whose last word transferred in the last 16 cycles and one row for
-every pending zero word.
+every pending zero word, or whose zero word transferred in the last 16
+cycles.
 
 Register reads compare with the model. ``CH_STATUS`` is compared with the row
 bounds seen during the access, and its XON and open-packet bits only when the
@@ -282,6 +286,113 @@ Second design review cases
      - channels at XOFF filling the pool and stopping the XON channels
      - ``pool``
 
+The 64-channel derivative
+-------------------------
+
+``brenta_era_c64`` is the same RTL elaborated with ``BRENTA_ERA_C64``. Its
+buffer share differs from the block's: the allowance A is 2 rows instead of
+3, a breach is a row started with ``ing_afull`` high in the cycle before
+instead of the four cycles before, and ``POOL_CFG.guarantee`` resets to 1.
+The pool bound at the reset values is then 64 x 3 + 8 = 200 rows, and the
+share is 8 rows. The model takes all of these from the channel count. The
+scan ports are 70 bits wide, and the testbench drives random data on them as
+at 48 channels.
+
+Its twelve runs are listed in ``designs/brenta_era_c64.json``. Nine of them
+are the block's runs of the same names, unchanged, at 64 channels. The
+block's ``pool``, ``single`` and ``ring`` runs give way to three runs of the
+derivative's own, which keep their checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - drives
+     - checks and figures
+   * - ``isolation``
+     - one channel alone with 128-byte packets back to back; then twelve
+       channels spread over the range (the top one among them) at XOFF and
+       filled with 64-byte packets, and the other 52 channels at one beat per
+       cycle with packets of 128 to 512 bytes
+     - the single channel's payload at least 394 Gb/s (the block's ``single``
+       check); each channel at XOFF stops with ``ing_afull`` high between
+       ``share - A`` and ``share`` rows and never holds more than its share;
+       payload of the others at least 394 Gb/s over 3000 cycles; no busy
+       channel held off by ``ing_afull`` below its guarantee for more than 8
+       cycles; a channel with data queued delivers in every 600 cycles
+   * - ``bound``
+     - every channel at XOFF and filled by a compliant source at one beat per
+       cycle, once with one-row packets and once with packets of up to 704
+       bytes that wait for ``ing_afull`` inside, at the reset values
+       (guarantee 1, reserve 8); one channel held at its guarantee in an open
+       packet that then starts a row with ``ing_afull`` high; eight channels
+       at XOFF whose source starts a row one to four cycles after
+       ``ing_afull`` rises; the pool nearly empty with BurstMax 512 bytes,
+       long packets on eight channels and two-beat packets whose second beat
+       comes 20 cycles late
+     - every channel held off and none below its guarantee, no beat of the
+       compliant source lost or counted as a breach; ``POOL`` and
+       ``CH_STATUS`` against the row bounds; each breach against the window of
+       the channel count, ``DROP_BREACH`` and the error end of each breached
+       packet; all data delivered after XON
+   * - ``upper``
+     - reset values of ``CH_CFG``, ``CAL_ENTRY`` and ``CH_STATUS`` of
+       channels 47 to 63, one register of each upper channel written and read
+       back, ``CH_*`` of channel 64 and ``CAL_ENTRY`` 128; words for other
+       nodes and an overrun; channels 48 to 63 at XOFF in turn in traffic,
+       then named in reverse by the first calendar page while every other
+       own entry names none, and channel 63 named by entry 127 of eight
+       pages; eight upper channels paced at 16 to 48 bytes per tick with
+       backlogs
+     - registers and ring node as in ``ring``; XON bound and ``CH_STATUS``
+       XON bit through the remapped entries; each paced channel charged at
+       least ``rate * T - allowance - 2 * BurstMax`` and held to the bucket
+       bound, its credit bit clear once paid back
+
+The three figures at both channel counts, from the runs of the tables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - 48 channels
+     - 64 channels
+   * - ``payload_gbps`` (``workload``)
+     - at least 394
+     - 418.0
+     - 417.1
+   * - ``ingress_latency_cycles`` (``latency``)
+     - at most 10
+     - 9
+     - 9
+   * - ``xoff_latency_cycles`` (``xoff``)
+     - at most 9
+     - 4
+     - 5
+
+The ``isolation`` run fails. One channel alone with 128-byte packets reaches
+387.1 Gb/s at 64 channels, against 409.8 Gb/s at 48. With a share of 8
+rows its ``ing_afull`` rises at 6 rows held, and the source waits up to three
+cycles for it to fall, so a lone channel cannot keep the line rate at the
+reset share. The other checks of the run pass, with 416.2 Gb/s from the 52
+busy channels beside the twelve at XOFF. The block's ``single`` run fails at
+64 channels on the same check. The block's ``pool`` run is not used at 64
+channels because its breaches assume that ``ing_afull`` rises inside a
+packet of four beats, which holds for a share of 10 rows and not of 8; its
+other checks pass there. The block's ``ring`` run passes at 64 channels.
+
+Sign-off passes the derivative's design check and fails its bench on that
+run. Coverage and mutants need every run to pass, so they fail with it. With
+the single-channel check left out of ``isolation``, the twelve runs take
+38.4 s together, reach 98.1% of the lines and 97.2% of the branches, and
+catch 25 of the 30 mutants (83%, one short of the bar) and 15 of the 20
+control mutants. Two of the five survivors among the 30 are the block's
+(``era_pacer`` line 348 and ``afull_d1_q`` without ``rst``, below). The
+others are the clock of channel 62's register gate inverted, bit 0 of
+channel 24's guarantee margin in ``era_queues`` stuck at 1, and
+``s3_valid`` stuck at 1 in channel 9's state write of the pacer.
+
 Running
 -------
 
@@ -291,6 +402,9 @@ run from the project root, once per run::
    verilator --binary --timing -Wno-fatal --top-module brenta_era_tb \
        -Mdir build/tb/obj tb/macros/*.sv rtl/*.sv model/*.sv tb/*.sv -j 2
    build/tb/obj/Vbrenta_era_tb +test=workload +period_ns=1.176
+
+The derivative's testbench is built the same way with
+``-DBRENTA_ERA_C64=1`` added, into a folder of its own.
 
 A run passes when its last line is ``BENCH PASS``. Every run also prints
 ``FIGURE cycles``. ``+trace_core`` and ``+trace_ring`` print the pins of

@@ -89,7 +89,7 @@ package era_model_pkg;
       burst = 32'h0000_0802;
       wheel_tick = 32'd16;
       cal_pages = (channel_count + 15) / 16;
-      pool_cfg = 32'h0000_0802;
+      pool_cfg = (channel_count > 48) ? 32'h0000_0801 : 32'h0000_0802;
       foreach (counter[i]) begin
         counter[i] = '0;
       end
@@ -253,6 +253,16 @@ package era_model_pkg;
       return pool_cfg[3:0];
     endfunction
 
+    // rows a channel may still receive after ing_afull rises
+    function int afull_allowance();
+      return (channel_count > 48) ? 2 : 3;
+    endfunction
+
+    // cycles of ing_afull high before a row start that make it a breach
+    function int breach_cycles();
+      return (channel_count > 48) ? 1 : 4;
+    endfunction
+
     function int reserve();
       return pool_cfg[12:8];
     endfunction
@@ -396,7 +406,7 @@ package era_model_pkg;
     endfunction
 
     // a beat taken at the pins; afull_held tells whether ing_afull of the
-    // channel was high in each of the four cycles before; returns 1 when queued
+    // channel was high in each cycle of the breach window; returns 1 when queued
     function bit beat(int c, logic [511:0] data, bit sop, bit eop, int empty, bit error, bit afull_held);
       int words;
       int last_bytes;
@@ -485,8 +495,10 @@ package era_model_pkg;
       word_t word;
       word = expected[c].pop_front();
       popped[c]++;
+      // a zero word may sit in a row of its own, which also takes time to return
       if (word.filler) begin
         zero_pending[c]--;
+        freed[c].push_back(cycle);
       end
       while (row_end[c].size() != 0 && row_end[c][0] <= popped[c]) begin
         void'(row_end[c].pop_front());
@@ -515,10 +527,10 @@ package era_model_pkg;
       return row_end[c].size() + row_open[c] + freed[c].size() + zero_pending[c];
     endfunction
 
-    // a channel below guarantee + 3 rows also reserves the difference
+    // a channel below its guarantee and allowance also reserves the difference
     function int rows_reserved(int rows);
       int least;
-      least = registers.guarantee() + 3;
+      least = registers.guarantee() + registers.afull_allowance();
       return (rows < least) ? least : rows;
     endfunction
 

@@ -31,10 +31,25 @@ module brenta_era_tb;
   logic [63:0]  ring_out_data;
   logic [5:0]   ring_node_id;
   logic         scan_en;
-  logic [63:0]  scan_in;
-  logic [63:0]  scan_out;
+
+  // the derivative is the same RTL under another module name and scan width
+`ifdef BRENTA_ERA_C64
+  localparam int DESIGN_CHANNELS = 64;
+  localparam int SCAN_CHAINS = 70;
+
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  brenta_era_c64 dut (.*);
+`else
+  localparam int DESIGN_CHANNELS = 48;
+  localparam int SCAN_CHAINS = 64;
+
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
 
   brenta_era dut (.*);
+`endif
 
   localparam realtime RING_PERIOD = 10.0ns;
   localparam realtime RING_PHASE = 0.37ns + RING_PERIOD / 2;
@@ -202,6 +217,12 @@ module brenta_era_tb;
   int free_low_min;
   int free_high_max;
 
+  // buffer share
+  bit share_watch;
+  bit isolated [MAX_CHANNELS];
+  int below_run [MAX_CHANNELS];
+  int held_below;
+
   bit ready_now;
   logic [63:0] unused_afull;
 
@@ -355,7 +376,12 @@ module brenta_era_tb;
   // core cycle
 
   function automatic bit afull_held(int c);
-    return afull_history[1][c] && afull_history[2][c] && afull_history[3][c] && afull_history[4][c];
+    for (int k = 1; k <= registers.breach_cycles(); k++) begin
+      if (!afull_history[k][c]) begin
+        return 0;
+      end
+    end
+    return 1;
   endfunction
 
   function automatic void flush_core();
@@ -485,17 +511,26 @@ module brenta_era_tb;
         free_high_max = ROWS - held_low;
       end
     end
+    if (share_watch) begin
+      for (int c = 0; c < channel_count; c++) begin
+        if (rows_low[c] > registers.share(c)) begin
+          fail($sformatf("channel %0d holds %0d rows, more than its share of %0d", c, rows_low[c],
+                         registers.share(c)));
+        end
+      end
+    end
     if (cycle < afull_pause_until) begin
       for (int c = 0; c < channel_count; c++) begin
         afull_high_run[c] = 0;
         afull_low_run[c] = 0;
+        below_run[c] = 0;
       end
       return;
     end
     unreserved_most = ROWS - sum_low;
     unreserved_least = ROWS - sum_high;
     for (int c = 0; c < channel_count; c++) begin
-      threshold = registers.share(c) - 3;
+      threshold = registers.share(c) - registers.afull_allowance();
       must_high = rows_low[c] >= threshold || (rows_low[c] >= guarantee && unreserved_most <= reserve);
       must_low = rows_high[c] < threshold && (rows_high[c] < guarantee || unreserved_least > reserve);
       afull_high_run[c] = must_high ? afull_high_run[c] + 1 : 0;
@@ -508,6 +543,15 @@ module brenta_era_tb;
       if (afull_low_run[c] > 8 && ing_afull[c]) begin
         fail($sformatf("ing_afull[%0d] high with at most %0d rows held", c, rows_high[c]));
         afull_low_run[c] = -1000000;
+      end
+
+      // a busy channel below its guarantee is never held off by the others
+      below_run[c] = (isolated[c] && ing_afull[c] && rows_high[c] < guarantee) ? below_run[c] + 1 : 0;
+      if (below_run[c] > 8) begin
+        fail($sformatf("ing_afull[%0d] holds the channel off with at most %0d rows, below its guarantee", c,
+                       rows_high[c]));
+        held_below++;
+        below_run[c] = -1000000;
       end
     end
   endfunction
@@ -944,7 +988,11 @@ module brenta_era_tb;
     drive_ingress();
     drive_ready();
     drive_fc();
+`ifdef BRENTA_ERA_C64
+    scan_in = {6'($urandom), $urandom, $urandom};
+`else
     scan_in = {$urandom, $urandom};
+`endif
     if (trace_core) begin
       $display("core %0d ing %0d/%0d ch %0d sop %0d eop %0d afull %h pcs %0d/%0d ctrl %b %h", cycle, ing_valid,
                ing_ready, ing_channel, ing_sop, ing_eop, ing_afull, pcs_valid, pcs_ready, pcs_ctrl, pcs_data);
@@ -1185,7 +1233,7 @@ module brenta_era_tb;
   task automatic read_channels();
     logic [31:0] value;
     reg_read(ADDR_ID, value);
-    if (value[31:8] != 24'h455241 || value[7:0] < 48 || value[7:0] > MAX_CHANNELS) begin
+    if (value[31:8] != 24'h455241 || value[7:0] != DESIGN_CHANNELS) begin
       fail($sformatf("ID reads %h", value));
       finish_run();
     end
@@ -1197,9 +1245,9 @@ module brenta_era_tb;
     keep_pool_bound();
   endtask
 
-  // guarantee and reserve that keep CHANNELS * (guarantee + 3) + reserve within the pool
+  // guarantee and reserve that keep CHANNELS * (guarantee + allowance) + reserve within the pool
   function automatic bit pool_fits(int guarantee, int reserve);
-    return channel_count * (guarantee + 3) + reserve <= ROWS;
+    return channel_count * (guarantee + registers.afull_allowance()) + reserve <= ROWS;
   endfunction
 
   function automatic logic [31:0] pool_value(int guarantee, int reserve);
@@ -2136,7 +2184,7 @@ module brenta_era_tb;
     // packets queued whole at XOFF, so that the pool is used over and over at
     // every position within a burst; each stays within its guarantee
     drain();
-    rows = registers.guarantee() + 3;
+    rows = registers.guarantee() + registers.afull_allowance();
     foreach (whole_rows[i]) begin
       reg_write(ADDR_BURST, 32'(8 << 8 | whole_rows[i]));
       fc_target = '0;
@@ -2415,6 +2463,60 @@ module brenta_era_tb;
     check_counters();
   endtask
 
+  // words for other nodes, a response behind passing words, and an overrun
+
+  task automatic ring_passing();
+    logic [63:0] word;
+    bit got;
+
+    // words for other nodes, around and between requests
+    for (int i = 0; i < 6; i++) begin
+      ring_queue.push_back({1'b0, 1'($urandom), 2'($urandom), ring_node_id ^ 6'(1 << i), 6'($urandom), 16'($urandom),
+                            32'($urandom)});
+      ring_queue.push_back({1'b1, 1'($urandom), 2'($urandom), ring_node_id, 6'($urandom), 16'($urandom),
+                            32'($urandom)});
+    end
+    ring_pass_percent = 50;
+    for (int k = 0; k < 16; k++) begin
+      reg_expect(ADDR_CH_BURST + 16'($urandom_range(channel_count - 1)));
+    end
+    ring_pass_percent = 0;
+
+    // a response waits for a free cycle
+    ring_tag++;
+    word = {1'b0, 1'b0, 2'b00, ring_node_id, 6'(ring_tag), ADDR_ID, 32'h0};
+    ring_got = 0;
+    ring_queue.push_back(word);
+    for (int k = 0; k < 24; k++) begin
+      ring_queue.push_back(ring_random_word());
+    end
+    wait_response(2000, got);
+    if (!got || ring_response[31:0] != registers.read(ADDR_ID) || ring_response[61]) begin
+      fail($sformatf("read of ID behind passing words answered %h", ring_response));
+    end
+
+    // overrun
+    while (ring_queue.size() != 0) begin
+      step();
+    end
+    ring_tag++;
+    word = {1'b0, 1'b0, 2'b00, ring_node_id, 6'(ring_tag), ADDR_BURST, 32'h0};
+    ring_got = 0;
+    ring_queue.push_back(word);
+    ring_queue.push_back({1'b0, 1'b1, 2'b00, ring_node_id, 6'(ring_tag + 1), ADDR_CONTROL, 32'h0});
+    wait_response(2000, got);
+    if (!got || ring_response[31:0] != registers.read(ADDR_BURST) || !ring_response[60]) begin
+      fail($sformatf("overrun not reported: %h", ring_response));
+    end
+    ring_got = 0;
+    run(200);
+    if (ring_got) begin
+      fail("discarded request answered");
+    end
+    reg_expect(ADDR_CONTROL);
+    reg_expect(ADDR_BURST);
+  endtask
+
   // ring: registers, pass-through, overrun, and the effect of each setting
 
   task automatic test_ring();
@@ -2427,10 +2529,8 @@ module brenta_era_tb;
     logic [15:0] address;
     logic [31:0] value;
     logic [31:0] old_value;
-    logic [63:0] word;
     int longest;
     longint start;
-    bit got;
     int odd_rows [4] = '{5, 0, 1, 7};
 
     channels[7] = channel_count - 1;
@@ -2510,52 +2610,7 @@ module brenta_era_tb;
     reg_write(ADDR_CH_STATUS + 16'd3, $urandom);
     check_status(3, 0);
 
-    // words for other nodes, around and between requests
-    for (int i = 0; i < 6; i++) begin
-      ring_queue.push_back({1'b0, 1'($urandom), 2'($urandom), ring_node_id ^ 6'(1 << i), 6'($urandom), 16'($urandom),
-                            32'($urandom)});
-      ring_queue.push_back({1'b1, 1'($urandom), 2'($urandom), ring_node_id, 6'($urandom), 16'($urandom),
-                            32'($urandom)});
-    end
-    ring_pass_percent = 50;
-    for (int k = 0; k < 16; k++) begin
-      reg_expect(ADDR_CH_BURST + 16'($urandom_range(channel_count - 1)));
-    end
-    ring_pass_percent = 0;
-
-    // a response waits for a free cycle
-    ring_tag++;
-    word = {1'b0, 1'b0, 2'b00, ring_node_id, 6'(ring_tag), ADDR_ID, 32'h0};
-    ring_got = 0;
-    ring_queue.push_back(word);
-    for (int k = 0; k < 24; k++) begin
-      ring_queue.push_back(ring_random_word());
-    end
-    wait_response(2000, got);
-    if (!got || ring_response[31:0] != registers.read(ADDR_ID) || ring_response[61]) begin
-      fail($sformatf("read of ID behind passing words answered %h", ring_response));
-    end
-
-    // overrun
-    while (ring_queue.size() != 0) begin
-      step();
-    end
-    ring_tag++;
-    word = {1'b0, 1'b0, 2'b00, ring_node_id, 6'(ring_tag), ADDR_BURST, 32'h0};
-    ring_got = 0;
-    ring_queue.push_back(word);
-    ring_queue.push_back({1'b0, 1'b1, 2'b00, ring_node_id, 6'(ring_tag + 1), ADDR_CONTROL, 32'h0});
-    wait_response(2000, got);
-    if (!got || ring_response[31:0] != registers.read(ADDR_BURST) || !ring_response[60]) begin
-      fail($sformatf("overrun not reported: %h", ring_response));
-    end
-    ring_got = 0;
-    run(200);
-    if (ring_got) begin
-      fail("discarded request answered");
-    end
-    reg_expect(ADDR_CONTROL);
-    reg_expect(ADDR_BURST);
+    ring_passing();
 
     // effects with traffic
     traffic(0, 31, 128, 1024, 128);
@@ -2702,6 +2757,424 @@ module brenta_era_tb;
     check_counters();
   endtask
 
+  // isolation: one channel alone at line rate, then channels at XOFF filled to their share beside busy ones
+
+  task automatic test_isolation();
+    real result;
+    int held_count;
+    int least;
+    bit held [MAX_CHANNELS];
+    bit waiting [MAX_CHANNELS];
+    longint window_bytes [MAX_CHANNELS];
+    longint bytes;
+
+    // one channel alone keeps the line rate within its share
+    traffic(9, 9, 128, 128, 128);
+    source_on = 1;
+    run(500);
+    measure(3000, result);
+    note($sformatf("single channel payload %.1f Gb/s", result));
+    if (result < 394.0) begin
+      fail($sformatf("one channel with 128-byte packets reaches only %.1f Gb/s", result));
+    end
+    drain();
+    quiet();
+
+    // twelve channels at XOFF, spread over the range with the top channel among them
+    held_count = 12;
+    for (int c = 0; c < channel_count; c++) begin
+      held[c] = 0;
+    end
+    for (int k = 0; k < held_count; k++) begin
+      held[channel_count - 1 - k * channel_count / held_count] = 1;
+    end
+    for (int c = 0; c < channel_count; c++) begin
+      fc_target[c] = !held[c];
+    end
+    fc_all_pages(fc_target, cycle + 1);
+    run(12);
+    share_watch = 1;
+    for (int c = 0; c < channel_count; c++) begin
+      if (held[c]) begin
+        traffic(c, c, 64, 64, 64);
+      end
+    end
+    source_on = 1;
+    run(600);
+    least = registers.share(0) - registers.afull_allowance();
+    for (int c = 0; c < channel_count; c++) begin
+      if (held[c] && (!ing_afull[c] || rows_low[c] < least)) begin
+        fail($sformatf("channel %0d at XOFF stops at %0d rows with ing_afull %0d, its share is %0d", c, rows_low[c],
+                       ing_afull[c], registers.share(c)));
+      end
+    end
+
+    // the others at line rate beside them; one with data queued delivers within the window
+    for (int c = 0; c < channel_count; c++) begin
+      if (!held[c]) begin
+        traffic(c, c, 128, 512, 128);
+        isolated[c] = 1;
+      end
+    end
+    run(1000);
+    bytes = stream.payload_bytes;
+    for (int window = 0; window < 5; window++) begin
+      for (int c = 0; c < channel_count; c++) begin
+        window_bytes[c] = stream.channel_bytes[c];
+        waiting[c] = !queues.empty(c);
+      end
+      run(600);
+      for (int c = 0; c < channel_count; c++) begin
+        if (!held[c] && waiting[c] && stream.channel_bytes[c] == window_bytes[c]) begin
+          fail($sformatf("channel %0d with data queued delivers nothing for 600 cycles beside the channels at XOFF",
+                         c));
+        end
+        if (held[c] && stream.channel_bytes[c] != window_bytes[c]) begin
+          fail($sformatf("channel %0d at XOFF delivers data", c));
+        end
+      end
+    end
+    result = gbps(stream.payload_bytes - bytes, 3000);
+    note($sformatf("payload of the other channels with %0d at XOFF %.1f Gb/s", held_count, result));
+    if (result < 394.0) begin
+      fail($sformatf("other channels fall to %.1f Gb/s with %0d channels at XOFF", result, held_count));
+    end
+    note($sformatf("%0d channels held off below their guarantee", held_below));
+    check_status(channel_count - 1);
+    check_status(2);
+    check_pool();
+
+    for (int c = 0; c < channel_count; c++) begin
+      isolated[c] = 0;
+    end
+    share_watch = 0;
+    quiet();
+    fc_target = '1;
+    fc_all_pages(fc_target, cycle + 1);
+    drain();
+    check_counters();
+  endtask
+
+  // bound: every channel at XOFF filled by a compliant source with the pool at its bound, then breaches
+
+  task automatic test_bound();
+    int y;
+    int z;
+    int beats;
+    int breaches;
+    int total;
+    int guarantee;
+    longint start;
+    bit all_held;
+    int c;
+
+    breaches = 0;
+    for (int round = 0; round < 2; round++) begin
+      guarantee = registers.guarantee();
+      note($sformatf("bound %0d rows with guarantee %0d, allowance %0d and reserve %0d",
+                     channel_count * (guarantee + registers.afull_allowance()) + registers.reserve(), guarantee,
+                     registers.afull_allowance(), registers.reserve()));
+
+      // the breach channel holds its guarantee in an open packet
+      y = (round == 0) ? channel_count - 1 : channel_count / 2 + 3;
+      fc_target = '0;
+      fc_all_pages(fc_target, cycle + 1);
+      run(12);
+      share_watch = 1;
+      gen_packet[y]++;
+      beats = 2 * guarantee;
+      for (int i = 0; i < beats; i++) begin
+        push_beat(y, gen_packet[y], i, i == 0, 0, 0, 0, cycle + 1 + i);
+      end
+      while (directed.size() != 0) begin
+        step();
+      end
+
+      // one-row packets first, then packets that wait for ing_afull inside
+      if (round == 0) begin
+        traffic(0, channel_count - 1, 64, 128, 64);
+      end else begin
+        traffic(0, channel_count - 1, 64, 704, 64);
+      end
+      active[y] = 0;
+      source_on = 1;
+      start = cycle;
+      do begin
+        step();
+        all_held = 1;
+        for (int k = 0; k < channel_count; k++) begin
+          all_held &= afull_history[0][k] && afull_history[4][k];
+        end
+      end while (!all_held && cycle < start + 4000);
+      run(200);
+      total = 0;
+      for (int k = 0; k < channel_count; k++) begin
+        total += rows_low[k];
+        if (rows_low[k] < guarantee) begin
+          fail($sformatf("channel %0d holds %0d rows with the pool at its bound, below its guarantee", k,
+                         rows_low[k]));
+        end
+      end
+      note($sformatf("%0d rows held %0d cycles after the start of the fill", total, cycle - start));
+      if (!all_held) begin
+        fail("not every channel is held off with the pool at its bound");
+      end
+      check_pool();
+      check_status(y);
+      check_status(0);
+      if (queues.events[COUNT_DROP_BREACH] != breaches) begin
+        fail($sformatf("%0d beats of a compliant source breach ing_afull", queues.events[COUNT_DROP_BREACH] -
+                       breaches));
+        breaches = queues.events[COUNT_DROP_BREACH];
+      end
+      reg_expect(ADDR_DROP_BREACH);
+
+      // a sender that ignores ing_afull on the channel held at its guarantee
+      for (int i = 0; i < 3; i++) begin
+        push_beat(y, gen_packet[y], beats + i, 0, i == 2, (i == 2) ? 7 : 0, 0, cycle + 1 + i);
+      end
+      while (directed.size() != 0) begin
+        step();
+      end
+      breaches++;
+      if (queues.events[COUNT_DROP_BREACH] != breaches) begin
+        fail($sformatf("the row started on channel %0d with the pool at its bound is not a breach", y));
+        breaches = queues.events[COUNT_DROP_BREACH];
+      end
+      run(20);
+      reg_expect(ADDR_DROP_BREACH);
+
+      share_watch = 0;
+      fc_target = '1;
+      fc_all_pages(fc_target, cycle + 1);
+      drain();
+      quiet();
+    end
+
+    // a sender that starts rows one to four cycles after ing_afull of a channel at XOFF rises
+    for (int k = 0; k < 8; k++) begin
+      int sent;
+      longint rise;
+      longint next_row;
+      longint at;
+      z = (k % 2 == 0) ? channel_count - 1 - k : k + 1;
+      set_xon(z, 0);
+      gen_packet[z]++;
+      sent = 0;
+      next_row = cycle + 1;
+      while (!afull_history[0][z] && sent < 64) begin
+        if (directed.size() == 0 && cycle >= next_row) begin
+          push_beat(z, gen_packet[z], sent, sent == 0, 0, 0, 0, cycle + 1);
+          push_beat(z, gen_packet[z], sent + 1, 0, 0, 0, 0, cycle + 2);
+          sent += 2;
+          next_row = cycle + 2 + k % 3;
+        end
+        step();
+      end
+      rise = cycle;
+      at = rise + 1 + k % history_depth;
+      while (directed.size() != 0 || cycle + 1 < at) begin
+        step();
+      end
+      at = cycle + 1;
+      for (int i = 0; i < 3; i++) begin
+        push_beat(z, gen_packet[z], sent + i, 0, i == 2, (i == 2) ? 20 : 0, 0, at + i);
+      end
+      while (directed.size() != 0) begin
+        step();
+      end
+
+      // the row start breaches once ing_afull was high in every cycle of the breach window
+      if (at - rise >= registers.breach_cycles() || at + 2 - rise >= registers.breach_cycles()) begin
+        breaches++;
+      end
+      if (queues.events[COUNT_DROP_BREACH] != breaches) begin
+        fail($sformatf("row start on channel %0d %0d cycles after ing_afull rose: %0d breaches, %0d expected", z,
+                       at - rise, queues.events[COUNT_DROP_BREACH], breaches));
+        breaches = queues.events[COUNT_DROP_BREACH];
+      end
+      run(20);
+      reg_expect(ADDR_DROP_BREACH);
+      set_xon(z, 1);
+      drain();
+    end
+    note($sformatf("%0d breaches", breaches));
+
+    // rows freed while the pool is nearly empty, with long bursts and late second beats
+    reg_write(ADDR_BURST, 32'h0000_0804);
+    for (int k = 20; k < channel_count; k++) begin
+      fc_target[k] = 1'b0;
+    end
+    fc_all_pages(fc_target, cycle + 1);
+    traffic(20, channel_count - 1, 128, 256, 128);
+    source_on = 1;
+    run(1500);
+    for (int k = 20; k < channel_count; k++) begin
+      active[k] = 0;
+    end
+    traffic(0, 7, 1024, 2048, 128);
+    run(300);
+    check_pool();
+    for (int k = 0; k < 20; k++) begin
+      run($urandom_range(20, 60));
+      c = 8 + k % 8;
+      while (mid_row >= 0 || directed.size() != 0 || afull_history[0][c]) begin
+        step();
+      end
+      gen_packet[c]++;
+      push_beat(c, gen_packet[c], 0, 1, 0, 0, 0, cycle + 1);
+      push_beat(c, gen_packet[c], 1, 0, 1, $urandom_range(63), 0, cycle + 21);
+      while (directed.size() != 0) begin
+        step();
+      end
+    end
+    fc_target = '1;
+    fc_all_pages(fc_target, cycle + 1);
+    drain();
+    reg_write(ADDR_BURST, 32'h0000_0802);
+    check_counters();
+  endtask
+
+  // upper channels: registers, calendar mapping and pacing of the top sixteen channels
+
+  task automatic test_upper();
+    logic [15:0] unmapped [6] = '{16'h0100, 16'h0200, 16'h0300, 16'h0400, 16'h01FF, 16'h0580};
+    int rates [4] = '{16'h1000, 16'h1800, 16'h2400, 16'h3000};
+    int allowances [4] = '{256, 512, 1024, 300};
+    logic [15:0] address;
+    logic [31:0] old_value;
+    logic [31:0] value;
+    longint charged_before [MAX_CHANNELS];
+    longint charged;
+    longint lower;
+    int first;
+    int ticks;
+    int c;
+    int e;
+
+    first = channel_count - 16;
+    drain();
+    quiet();
+
+    // reset values, and one register of each channel written and read back
+    for (int k = first - 1; k < channel_count; k++) begin
+      reg_expect(ADDR_CH_CFG + 16'(k));
+      reg_expect(ADDR_CAL_ENTRY + 16'(k));
+      check_status(k, 0);
+    end
+    for (int k = first; k < channel_count; k++) begin
+      case (k % 4)
+        0: address = ADDR_CH_CFG + 16'(k);
+        1: address = ADDR_CH_RATE + 16'(k);
+        2: address = ADDR_CH_BURST + 16'(k);
+        default: address = ADDR_CAL_ENTRY + 16'(k);
+      endcase
+      reg_expect(address);
+      old_value = registers.read(address);
+      reg_write(address, $urandom);
+      reg_expect(address);
+      reg_write(address, old_value);
+    end
+    foreach (unmapped[i]) begin
+      address = (i < 4) ? unmapped[i] + 16'(channel_count) : unmapped[i];
+      reg_write(address, $urandom);
+      reg_read(address, value);
+    end
+    reg_expect(ADDR_CAL_PAGES);
+    ring_passing();
+
+    // the default calendar, each upper channel at XOFF in turn in traffic
+    traffic(first, channel_count - 1, 128, 512, 128);
+    source_on = 1;
+    run(200);
+    for (int k = first; k < channel_count; k++) begin
+      set_xon(k, 0);
+      run($urandom_range(12, 24));
+      if (k % 4 == 3) begin
+        check_status(k);
+      end
+      set_xon(k, 1);
+    end
+
+    // the first page names the upper channels in reverse, and every other own entry names none
+    for (int k = 0; k < 16; k++) begin
+      reg_write(ADDR_CAL_ENTRY + 16'(k), 32'(channel_count - 1 - k));
+      if (k % 2 == 0) begin
+        reg_write(ADDR_CAL_ENTRY + 16'(channel_count - 1 - k), 32'h40);
+      end
+    end
+    for (int k = 0; k < 16; k++) begin
+      e = (k % 3 == 0) ? channel_count - 1 - k : k;
+      fc_target[e] = 1'b0;
+      fc_page(e / 16, $urandom_range(7), fc_target, cycle + 1);
+      while (fc_queue.size() != 0) begin
+        step();
+      end
+      run($urandom_range(12, 24));
+      if (k % 4 == 1) begin
+        check_status(channel_count - 1 - k);
+      end
+      fc_target[e] = 1'b1;
+      fc_page(e / 16, $urandom_range(7), fc_target, cycle + 1);
+      while (fc_queue.size() != 0) begin
+        step();
+      end
+    end
+
+    // eight pages, the last entry naming the top channel
+    reg_write(ADDR_CAL_PAGES, 32'd8);
+    reg_write(ADDR_CAL_ENTRY + 16'd127, 32'(channel_count - 1));
+    fc_target[127] = 1'b0;
+    fc_all_pages(fc_target, cycle + 1);
+    run(40);
+    check_status(channel_count - 1);
+    fc_target[127] = 1'b1;
+    fc_all_pages(fc_target, cycle + 1);
+    run(4);
+    for (int k = 0; k < 16; k++) begin
+      reg_write(ADDR_CAL_ENTRY + 16'(k), 32'(k));
+      if (k % 2 == 0) begin
+        reg_write(ADDR_CAL_ENTRY + 16'(channel_count - 1 - k), 32'(channel_count - 1 - k));
+      end
+    end
+    reg_write(ADDR_CAL_ENTRY + 16'd127, 32'h40);
+    reg_write(ADDR_CAL_PAGES, 32'((channel_count + 15) / 16));
+    drain();
+
+    // eight upper channels paced with backlogs
+    quiet();
+    for (int k = 0; k < 8; k++) begin
+      c = first + 2 * k;
+      pace(c, rates[k % 4], allowances[k % 4]);
+      traffic(c, c, 256, 1024, 64);
+    end
+    source_on = 1;
+    run(300);
+    for (int k = 0; k < channel_count; k++) begin
+      charged_before[k] = stream.channel_charged[k];
+    end
+    run(1500);
+    ticks = 1500 / registers.tick() - 1;
+    for (int k = 0; k < 8; k++) begin
+      c = first + 2 * k;
+      charged = stream.channel_charged[c] - charged_before[c];
+      lower = longint'(rates[k % 4]) * ticks / 256 - allowances[k % 4] - 2 * 128 * registers.max_rows();
+      if (charged < lower) begin
+        fail($sformatf("paced channel %0d is charged %0d bytes, at least %0d expected", c, charged, lower));
+      end
+    end
+    drain();
+
+    // a burst of BurstMax takes the slowest channel, at 16 bytes per tick, 16 ticks to pay back
+    run(400);
+    for (int k = 0; k < 8; k++) begin
+      c = first + 2 * k;
+      check_status(c, 0);
+      unpace(c);
+    end
+    check_counters();
+  endtask
+
   // start-up
 
   initial begin
@@ -2786,6 +3259,8 @@ module brenta_era_tb;
     tick_count = 0;
     afull_pause_until = 0;
     status_watch = 0;
+    share_watch = 0;
+    held_below = 0;
     for (int k = 0; k < 5; k++) begin
       afull_history[k] = '1;
     end
@@ -2818,6 +3293,8 @@ module brenta_era_tb;
       afull_low_run[c] = 0;
       rows_low[c] = 0;
       rows_high[c] = 0;
+      isolated[c] = 0;
+      below_run[c] = 0;
     end
 
     trace_core = $test$plusargs("trace_core");
@@ -2849,6 +3326,9 @@ module brenta_era_tb;
       "malformed": test_malformed();
       "ring": test_ring();
       "single": test_single();
+      "isolation": test_isolation();
+      "bound": test_bound();
+      "upper": test_upper();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
