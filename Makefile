@@ -50,9 +50,9 @@ FORCE:
 define stamp_in
 	@mkdir -p $(1)
 	@for file in $(3); do test -f "$$file" || { echo "$(2): missing input $$file" >&2; exit 1; }; done
-	@{ echo "$(4)"; sha256sum $(3); } > $(1)/$(2).inputs.new
-	@if cmp -s $(1)/$(2).inputs.new $(1)/$(2).inputs; then rm $(1)/$(2).inputs.new; \
-	 else mv $(1)/$(2).inputs.new $(1)/$(2).inputs; echo "$(2): inputs changed"; fi
+	@new=$(1)/$(2).inputs.new.$$$$; { echo "$(4)"; sha256sum $(3); } > $$new; \
+	 if cmp -s $$new $(1)/$(2).inputs; then rm $$new; \
+	 else mv $$new $(1)/$(2).inputs; echo "$(2): inputs changed"; fi
 endef
 stamp = $(call stamp_in,$(STAMPS),$(1),$(2),$(3))
 

@@ -84,6 +84,8 @@ ci_lane = $(foreach step,$(1),$(call ci_step,$(step));)
 ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/*.result
+	@# the lanes share the platform copy: build it once before they start, so that no two build it at once
+	@$(MAKE) --no-print-directory platform > $(CI_DIR)/platform.log 2>&1 || { tail -20 $(CI_DIR)/platform.log; exit 1; }
 	@ci_start=$$(date +%s); \
 	{ $(call ci_lane,$(CI_FUNCTION_STEPS)) } & \
 	{ $(call ci_lane,$(CI_SIM_STEPS)) } & \
