@@ -63,3 +63,29 @@ set core_area [expr {double([$core dx]) * [$core dy]}]
 puts [format "report_place: %d cells, %d buffers, %d SLVT (%.1f%%)" $cells $buffers $slvt [expr {100.0 * $slvt / $cells}]]
 puts [format "report_place: cell area %.0f um2, utilization %.1f%%" [expr {$cell_area / $dbu / $dbu}] \
   [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+
+# the plan's named paths: the picker's pick over every eligible channel, the pacer's read
+# multiplexer by channel number, and almost-full to the west pins; each group must name objects
+proc report_named {name objects args} {
+  if {[llength $objects] == 0} {
+    puts "report_place: $name: no objects found, not reported"
+    return
+  }
+  set paths [find_timing_paths -path_delay max -corner slow {*}$args $objects]
+  if {[llength $paths] == 0} {
+    puts "report_place: $name: no timed path"
+    return
+  }
+  set path [lindex $paths 0]
+  puts [format "report_place: %s worst setup %.1f ps, from %s to %s" $name [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+report_named "picker pick" [get_cells -quiet u_picker.elig_q*] -from
+report_named "pacer read multiplexer" [get_cells -quiet u_pacer.s3_channel*] -from
+report_named "almost-full to the west pins" [get_ports -quiet ing_afull*] -to
+report_checks -path_delay max -corner slow -from [get_cells -quiet u_picker.elig_q*] -digits 1 \
+  -fields {fanout} > $reports/3_6_setup_picker.rpt
+report_checks -path_delay max -corner slow -to [get_ports -quiet ing_afull*] -digits 1 \
+  -fields {fanout} > $reports/3_6_setup_afull.rpt
+report_checks -path_delay max -corner slow -from [get_cells -quiet u_pacer.s3_channel*] -digits 1 \
+  -fields {fanout} > $reports/3_6_setup_pacer_read.rpt
