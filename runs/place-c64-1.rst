@@ -57,7 +57,7 @@ derate), in ``3_6_setup_picker.rpt``, ``3_6_setup_pacer_read.rpt`` and
    report_place: pacer read multiplexer worst setup 222.7 ps, from u_pacer.s3_channel[5]$_DFF_P_/QN to u_pacer.cfg_rdata[4]$_SDFF_PP0_/D
    report_place: almost-full to the west pins worst setup 291.0 ps, from u_queues.afull_q[10]$_SDFF_PP1_/QN to ing_afull[10]
 
-The pick over 64 eligible channels takes 26 levels of logic from the
+The pick over 64 eligible channels takes 24 cells (two of them buffers) from the
 eligible register to the issue entries, and its round-robin start
 ``last_q`` gives the placement's second-worst path (+82.7 ps, to the same
 entry register). The worst is the packer's burst size from the register
