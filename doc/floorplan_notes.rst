@@ -283,3 +283,42 @@ each item and exits with 1 if any item fails or any input can't be read.
 
 ``tests/cases/floorplan`` holds a floorplan with data word 3 turned R180 and
 ``scan_in[0]`` on the south edge, on which the check must fail.
+
+The 64-channel derivative
+-------------------------
+
+The derivative ``brenta_era_c64`` is built by the same scripts on its own
+outline (``flow/config_c64.mk``, which takes every other setting from
+``flow/config.mk``). Its trial placement (run record place-c64-1) placed
+18,551 um2 of cells, which with the macros' 12,148.8 um2 needs 63,957.9 um2
+of core at 48%, or 319.893 x 199.933 um at 1.6 to 1.
+
+.. table:: The derivative's core and die
+
+   ============================  ==========================================
+   sites                         5,924 (319.896 um)
+   rows                          741 (200.070 um)
+   core box                      (1.026, 1.080) to (320.922, 201.150) um
+   aspect                        1.599 to 1
+   die                           321.946 x 202.236 um, 65,109.1 um2
+   utilization                   47.8% placed (route-c64-2)
+   ============================  ==========================================
+
+The die keeps the block's margins. The data columns stay centred in the
+width, from 69.984 to 251.912 um, with the metadata macro and wheel banks at
+their west ends, and the rows against the north edge (159.120 to 201.120
+um) and the south edge (1.104 to 43.104 um). The core height of 741 rows
+again puts the rows a fraction of an M4 track inside the core edges. The
+pin channels are 12.042 um wide, as in the block.
+
+The derivative's logic is placed at a target density of 0.45 against the
+block's 0.50. At 0.50 the queue logic piled up in the centre of the core
+and global routing left 19 edges over the derated capacity (route-c64-1).
+
+The M7 straps follow the wider core: 14 VDD and VSS pairs over the west
+strip, 131 over the macro columns at the block's 1.6 um pitch and 25 over
+the east strip, 170 pairs in all, running the die height from 0 to 202.236
+um. The IR source points at both ends of each strap (340 a rail) are listed
+in ``signoff/brenta_era_c64.toml`` from the final DEF by ``make
+power-sources LEVEL=brenta_era_c64``. The 70 scan pairs are spread over the
+north edge as the block's 64 are.
