@@ -381,6 +381,10 @@ busy channels beside the twelve at XOFF. The block's ``single`` run fails at
 channels because its breaches assume that ``ing_afull`` rises inside a
 packet of four beats, which holds for a share of 10 rows and not of 8; its
 other checks pass there. The block's ``ring`` run passes at 64 channels.
+With channel 9's share written to 9 rows or more before its traffic, the
+lone channel reaches 409.8 Gb/s and the whole run passes (run record
+bench-c64-share-1, from a scratch copy with a ``+share`` argument that is
+not committed); the reset value of 8 rows is the plan's and is kept.
 
 Sign-off passes the derivative's design check and fails its bench on that
 run. Coverage and mutants need every run to pass, so they fail with it. With
