@@ -6,7 +6,8 @@ plan, each working concrete cases through it. Every fault they could show is
 listed below with its fix and the bench run or flow run that covers it. Runs
 are named by the bench's ``+test`` argument. The second review's cases are
 numbered S1 to S6. The review of the post-route timing ECO of release 1.1
-gave E1 to E7, which are covered by layout and sign-off runs.
+gave E1 to E7, which are covered by layout and sign-off runs. The review of
+the 64-channel derivative's plan gave D1 to D5.
 
 .. list-table::
    :header-rows: 1
@@ -236,3 +237,53 @@ gave E1 to E7, which are covered by layout and sign-off runs.
      - The stage serves timing ECOs only. A functional ECO adds its own
        patch step, freeze and proof against the resynthesized netlist.
      - none needed in 1.1
+   * - D1
+     - At 64 channels ``CHANNELS * (guarantee + 3) + reserve`` <= 256
+       leaves guarantee 0, under which channels at XON starve behind twelve
+       channels at XOFF filled to their share, or guarantee 1 with reserve
+       0, which reserves every row from reset (fixed 4-row regions, R4).
+     - serious
+     - At 64 channels the almost-full loop is shortened at the source's
+       end: a row may not start after one cycle of ``ing_afull``, the
+       allowance is two rows, and guarantee 1 with reserve 8 gives 200.
+       Selected by ``CHANNELS``; the 48-channel netlist is byte-identical
+       and the ingress latency stays at 9 cycles.
+     - ``bound`` at 64 channels (every channel filled at the reset values,
+       breaches one to four cycles late against the window); ``isolation``
+       at 64 channels, whose share checks pass and whose single-channel
+       throughput check fails (387.1 Gb/s, listed as open); ``latency`` at
+       64 channels (9 cycles)
+   * - D2
+     - ``make signoff`` signed only the block and CI ran only the
+       derivative's bench, so a shared floorplan hook could put the
+       derivative's macro row off the M4 grid with CI green.
+     - serious
+     - CI synthesizes and places the derivative in its own lane, with
+       sign-off's early run and the floorplan and scan check on it.
+       ``LEVEL=brenta_era_c64`` makes ``make signoff`` sign the derivative;
+       the default keeps signing the block until the derivative reads
+       ``SIGNOFF PASS``, and then signs both.
+     - CI steps ``c64-gpl``, ``c64-early``, ``c64-check-floorplan`` and
+       ``c64-function``; the release run of both levels is open
+   * - D3
+     - The ECO stage's floors were 1.0's: a derivative routed at less than
+       +62 ps of setup at SS would have every delay cell refused.
+     - serious
+     - The derivative's setup bound is its routed start's SS WNS less 5 ps,
+       never below 0, and its overflow bound its own global-route floor.
+     - eco-c64-1 (bound +68.41 ps from a start of +73.41 ps; the bound's
+       computation is tested on two start reports in CI)
+   * - D4
+     - The plan's first power grid figures (72 mW of SRAMs, 146 mA) read
+       with the derivative's 150 to 155 mW suggest a 45% jump in current.
+     - minor
+     - The derivative's figures are scaled from release 1.1's measured
+       148.8 mW and 1.60/1.68% drop.
+     - signoff-c64-1 (``power`` and ``ir``)
+   * - D5
+     - The plan read the cell count as within 1.5 times the estimate,
+       which is 75,000, under even the 48-channel count.
+     - minor
+     - The locked setting is 100,000 and sign-off's bar 150,000
+       synthesized cells.
+     - synth-c64-1 (105,315 cells) and signoff-c64-1 (``size``)

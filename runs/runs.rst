@@ -130,6 +130,58 @@ Records:
   59fca1d, ``SIGNOFF PASS`` with ``frozen`` and ``record``, every own check
   passing, the ECO'd layout rebuilt exactly
 
+The 64-channel derivative
+-------------------------
+
+The derivative's runs start from synthesis at ``CHANNELS=64`` with
+``BRENTA_ERA_C64`` defined (``LEVEL=brenta_era_c64``), on the fixed outline
+from place-c64-1 on. The columns are those of the table above.
+
+.. table:: Runs of the derivative
+
+   =============  ==========  ================  ==========  ========  ========  ========  ========  =====  ==========  ===========  ======
+   Run            Date        Commit            Stage       WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Cell area   Utilization  SLVT
+                                                                                WNS (ps)                   (um2)
+   =============  ==========  ================  ==========  ========  ========  ========  ========  =====  ==========  ===========  ======
+   place-c64-1    2026-12-22  641fa79 (working  placement   +69.0     0         +0.4      0.100     n/a    18,551      48.2%        0.8%
+                              copy)             (trial
+                                                outline)
+   grt-c64-1      2026-12-22  3470375 (working  global      +46.4     0         +10.0     19        n/a    n/a         n/a          n/a
+                              copy)             route
+   grt-c64-2      2026-12-22  3470375 with      global      +59.0     0         +10.0     11        n/a    n/a         n/a          n/a
+                              density 0.45      route
+   route-c64-1    2026-12-22  3470375 with      detailed    n/a       n/a       n/a       11        0      n/a         n/a          n/a
+                              density 0.45      route
+   route-c64-2    2026-12-22  2df2953           finish      +59.0     0         +10.0     11        0      19,480.6    47.8%        0.6%
+                                                                                                           (placed)
+   eco-c64-1      2026-12-22  2df2953           post-route  +73.4     0         +11.0     11        0      19,484.9    n/a          n/a
+                                                ECO
+   signoff-c64-1  2026-12-22  18af9d1           sign-off    +75.3     0         +11.0     n/a       0      19,488      49.7%        0.7%
+                                                (SIGNOFF
+                                                FAIL)
+   =============  ==========  ================  ==========  ========  ========  ========  ========  =====  ==========  ===========  ======
+
+place-c64-1, grt-c64-1, grt-c64-2 and route-c64-1 were built from the
+working copy at the time, with the settings named in the table, before these
+were committed. Their RTL was the buffer-share RTL of abedc83 for grt-c64-2 and
+route-c64-1 (their global routes match route-c64-2's exactly) and, for
+place-c64-1 and grt-c64-1, the RTL of 641fa79, without that change. route-c64-1 ran
+on eight threads. The route-c64-2 row gives the global route's timing; its
+cell area is the ECO stage's count of the routed start (standard cells with
+taps), and its utilization the placed one.
+
+Records:
+
+* :doc:`synth-c64-1`: cell counts at 64 channels and the scan chain count
+* :doc:`place-c64-1`: the trial placement and the outline fixed from it
+* :doc:`route-c64-1`: the global routes at densities 0.50 and 0.45, the
+  overflow bound of twelve and the clean build route-c64-2
+* :doc:`eco-c64-1`: the ECO stage on route-c64-2, 74 delay cells in one
+  round, floors from the routed start
+* :doc:`bench-c64-share-1`: the share that a lone channel needs at 64
+  channels (9 rows against the reset value of 8)
+* :doc:`signoff-c64-1`: the first whole sign-off of the derivative
+
 ``signoff.csv`` is written by the sign-off command (``signoff run
 --record``), from signoff-4 for 1.0 and from signoff-7 for 1.1, and its
 ``record`` check compares each later run's main figures with it (signoff-5
