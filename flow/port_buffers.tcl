@@ -1,6 +1,34 @@
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
+# port buffers restored
+# The timing-driven repair inside global placement may remove a port buffer; in the 64-channel derivative
+# it took those of four ing_data inputs, whose nets then drove logic and a flop straight from the pin.
+# Each input other than a clock that reaches more than one pin gets a buffer again, at its pin. Where
+# every port buffer stands, as in the 48-channel block, nothing is changed.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set restored 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || [lsearch -exact $clock_ports [$port getName]] >= 0 || $net eq "NULL" ||
+      [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2} {
+    continue
+  }
+  set box [$port getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set buffer [insert_buffer -net [get_nets -of_objects [get_ports [$port getName]]] -buffer_cell BUFx3_ASAP7_75t_SL \
+    -buffer_name port_restored -location $location]
+  puts "port_buffers: [get_full_name $buffer] restored on [$port getName]"
+  incr restored
+}
+puts "port_buffers: $restored port buffers restored"
+
 # port buffers to their pins
 # Global placement pulls a port's buffer toward the logic, and left output nets up to 250 um long between
 # buffer and pin. The timing views leave that net out of their clock-to-output arcs, so each port buffer

@@ -110,11 +110,12 @@ Failing and open checks by class
    * - ``electrical``
      - layout
      - ``port_buffers``: ``ing_data[306]``, ``[311]``, ``[315]`` and
-       ``[317]`` reach logic with no port buffer. The flow's port buffers of
-       these four inputs are removed by the repair after global placement
-       (``3_4_place_resized``), which leaves each port net driving logic
-       and a flop directly. Slew and capacitance pass at every corner in
-       both modes.
+       ``[317]`` reach logic with no port buffer. Global placement buffers
+       every port, and its timing-driven repair pass (at iteration 170,
+       kept) removed the buffers of these four inputs: in
+       ``3_3_place_gp.odb`` each port net already drives an AO32 gate and
+       a flop of ``u_ingress.skid_beat`` directly. Slew and capacitance
+       pass at every corner in both modes.
    * - ``record``
      - configuration
      - ``runs/signoff.csv`` has no row for the derivative. Its figures are
