@@ -271,15 +271,17 @@ the 64-channel derivative's plan gave D1 to D5.
      - serious
      - The derivative's setup bound is its routed start's SS WNS less 5 ps,
        never below 0, and its overflow bound its own global-route floor.
-     - eco-c64-1 (bound +68.41 ps from a start of +73.41 ps; the bound's
-       computation is tested on two start reports in CI)
+     - eco-c64-1 (bound +68.41 ps from a start of +73.41 ps) and
+       eco-c64-2 (+85.94 ps from +90.94 ps); the bound's computation is
+       tested on two start reports in CI
    * - D4
      - The plan's first power grid figures (72 mW of SRAMs, 146 mA) read
        with the derivative's 150 to 155 mW suggest a 45% jump in current.
      - minor
      - The derivative's figures are scaled from release 1.1's measured
        148.8 mW and 1.60/1.68% drop.
-     - signoff-c64-1 (``power`` and ``ir``)
+     - signoff-c64-1 and signoff-c64-2 (``power`` and ``ir``: 150.3 mW,
+       1.69% and 1.72% in signoff-c64-2)
    * - D5
      - The plan read the cell count as within 1.5 times the estimate,
        which is 75,000, under even the 48-channel count.

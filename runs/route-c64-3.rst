@@ -29,29 +29,30 @@ unchanged, with the resize step and everything after it run again.
 
 .. table:: route-c64-2 and route-c64-3
 
-   ==============================  ==============  ==============
-   figure                          route-c64-2     route-c64-3
-   ==============================  ==============  ==============
-   placed setup at SS              +79.6 ps        +62.0 ps
-   placed cells, cell area         113,790,        114,175,
-                                   18,426 um2      18,450 um2
-   utilization placed              47.8%           47.8%
-   global route setup SS, hold FF  +59.0, +10.0    +68.4, +10.0
-   global route overflow           11 edges        4 edges
-   detailed route violations       0               0
-   routed start setup SS           +73.41 ps       +90.94 ps
-   routed start hold FF, TT, SS    +7.93, +13.14,  +7.08, +14.22,
-                                   +23.86 ps       +24.42 ps
-   routed cells, cell area         122,663,        122,821,
-                                   19,480.6 um2    19,357.6 um2
-   wire length                     1,478,309 um    1,484,175 um
-   final DEF SHA-256               7464875225b3... aeeed05ad54f...
-   ==============================  ==============  ==============
+   ==============================  ================  ================
+   figure                          route-c64-2       route-c64-3
+   ==============================  ================  ================
+   placed setup at SS              +79.6 ps          +62.0 ps
+   placed cells, cell area         113,790,          114,175,
+                                   18,426 um2        18,450 um2
+   utilization placed              47.8%             47.8%
+   global route setup SS, hold FF  +59.0, +10.0      +68.4, +10.0
+   global route overflow           11 edges          4 edges
+   detailed route violations       0                 0
+   routed start setup SS           +73.41 ps         +90.94 ps
+   routed start hold FF, TT, SS    +7.93, +13.14,    +7.08, +14.22,
+                                   +23.86 ps         +24.42 ps
+   routed cells, cell area         122,663,          122,821,
+                                   19,480.6 um2      19,357.6 um2
+   wire length                     1,478,309 um      1,484,175 um
+   final DEF SHA-256               7464875225b3...   aeeed05ad54f...
+   ==============================  ================  ================
 
 Four buffers moved the placement enough to change every later figure. The
 worst placed path is again the packer's burst size from the register file
 (``u_regs.short_words_q[3]`` to ``u_packer.current_words[3]``, +62.0 ps),
-within 5% of the period (58.8 ps) of zero, and the picker's round-robin
+so placement's target (within about 5% of the period) is met with margin,
+and the picker's round-robin
 start follows at +63.9 ps. The pick itself, the pacer's read multiplexer
 and almost-full to the west pins have +188.0, +185.7 and +278.7 ps (``make
 report-place LEVEL=brenta_era_c64``). The four edges of the global route

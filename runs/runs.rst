@@ -159,6 +159,13 @@ from place-c64-1 on. The columns are those of the table above.
    signoff-c64-1  2026-12-22  18af9d1           sign-off    +75.3     0         +11.0     n/a       0      19,488      49.7%        0.7%
                                                 (SIGNOFF
                                                 FAIL)
+   route-c64-3    2026-12-23  89f64f5           finish      +68.4     0         +10.0     4         0      19,357.6    47.8%        0.5%
+                                                                                                           (placed)
+   eco-c64-2      2026-12-23  89f64f5           post-route  +90.9     0         +11.0     4         0      19,361.4    n/a          n/a
+                                                ECO
+   signoff-c64-2  2026-12-23  aff1683           sign-off    +91.4     0         +11.0     n/a       0      19,364.7    49.5%        0.7%
+                                                (SIGNOFF
+                                                OPEN)
    =============  ==========  ================  ==========  ========  ========  ========  ========  =====  ==========  ===========  ======
 
 place-c64-1, grt-c64-1, grt-c64-2 and route-c64-1 were built from the
@@ -178,6 +185,11 @@ Records:
   overflow bound of twelve and the clean build route-c64-2
 * :doc:`eco-c64-1`: the ECO stage on route-c64-2, 74 delay cells in one
   round, floors from the routed start
+* :doc:`route-c64-3`: the four port buffers restored, and the build that
+  followed
+* :doc:`eco-c64-2`: the ECO stage on route-c64-3, 65 delay cells in one
+  round
+* :doc:`signoff-c64-2`: the sign-off of route-c64-3 and eco-c64-2
 * :doc:`bench-c64-share-1`: the share that a lone channel needs at 64
   channels (9 rows against the reset value of 8)
 * :doc:`signoff-c64-1`: the first whole sign-off of the derivative
