@@ -250,7 +250,7 @@ is at most 256. Software that raises the guarantee must keep to this bound.
      - 2 rows
    * - reset values: guarantee, reserve, share
      - 2, 8, 10 rows
-     - 1, 8, 8 rows
+     - 1, 8, 9 rows
    * - ``CHANNELS * (guarantee + A) + reserve`` at the reset values
      - 48 x 5 + 8 = 248
      - 64 x 3 + 8 = 200
@@ -527,7 +527,7 @@ ignore writes. Reset values apply after a core reset.
    * - 0x0100 + c
      - ``CH_CFG``
      - RW
-     - 0 ``enable`` (1); 1 ``paced`` (0); 24:16 ``share`` (``512/CHANNELS`` rows; values below 4 act as 4)
+     - 0 ``enable`` (1); 1 ``paced`` (0); 24:16 ``share`` (10 rows at 48 channels, 9 at 64; values below 4 act as 4)
    * - 0x0200 + c
      - ``CH_RATE``
      - RW

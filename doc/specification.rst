@@ -108,14 +108,26 @@ rule could toggle, and the bins could no longer count them. Channels at XOFF
 that hold their share reserve nothing either way, so it would not help the
 case that rules out a guarantee of 0.
 
+The reset share follows from the same loop. A channel that runs alone at the
+output's rate must hold 7 rows when its ``ing_afull`` bit may rise. They cover
+the rows that the output reads while the loop turns round: the bit's fall
+reaches the pins, the source sends again, and the new row passes the ingress (9
+cycles) before it can be read. The 48-channel reset values give exactly this
+(10 - 3). The loop has the same length at 64 channels, so the reset share there
+is 7 + 2 = 9 rows. A share of 8, where the bit rises at 6 rows, left a lone
+channel at 387.1 Gb/s against the port's payload of 394 Gb/s, and 9 gave 409.8,
+the output's limit for 128-byte bursts (run record bench-c64-share-1). The
+share does not enter the bound ``CHANNELS`` x (``guarantee`` + 2) +
+``reserve``.
+
 The change is selected by ``CHANNELS`` > 48 in the queues (allowance, share
-rule, bins, level and history) and in the registers (reset value of the
-guarantee), and the 48-channel netlist is unchanged. The accounting above holds
-with 2 in place of 3. The level is ``guarantee`` + 2, bin b counts the channels
-that hold b + 2 rows or fewer, the counter resets to 256 - 2 x 64 = 128, and
-``ing_afull[c]`` rises at ``share`` - 2 rows. ``row_allowed[c]`` in cycle m is
-low when ``ing_afull[c]`` was high in cycle m-2. The ingress and its latency
-are the same at both sizes.
+rule, bins, level and history) and in the registers (reset values of the
+guarantee and the share), and the 48-channel netlist is unchanged. The
+accounting above holds with 2 in place of 3. The level is ``guarantee`` + 2,
+bin b counts the channels that hold b + 2 rows or fewer, the counter resets to
+256 - 2 x 64 = 128, and ``ing_afull[c]`` rises at ``share`` - 2 rows.
+``row_allowed[c]`` in cycle m is low when ``ing_afull[c]`` was high in cycle
+m-2. The ingress and its latency are the same at both sizes.
 
 .. include:: spec/era_picker.rst
 

@@ -47,7 +47,11 @@ module era_registers #(
 );
 
   localparam logic [7:0] CAL_PAGES_RESET = 8'((CHANNELS + 15) / 16);
-  localparam logic [8:0] SHARE_RESET = 9'(512 / CHANNELS);
+  // A channel alone at the output's rate needs 7 rows held when its ing_afull may rise, and the loop
+  // is as long at 64 channels as at 48, so the reset share is 7 rows plus the allowance.
+  localparam int LONE_ROWS = 7;
+  localparam int ALLOWANCE = (CHANNELS > 48) ? 2 : 3;
+  localparam logic [8:0] SHARE_RESET = 9'(LONE_ROWS + ALLOWANCE);
   localparam logic [3:0] GUARANTEE_RESET = (CHANNELS > 48) ? 4'd1 : 4'd2;
 
   localparam logic [15:0] ADDR_ID = 16'h0000;
