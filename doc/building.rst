@@ -1,0 +1,81 @@
+Building and testing
+====================
+
+Every result is written under ``build/``, which is never committed. The block
+at 48 channels is built by default. ``LEVEL=brenta_era_c64`` builds the
+64-channel derivative in ``build/brenta_era_c64`` instead, with its own
+design JSON, flow settings and sign-off configuration, and is accepted by
+every target below.
+
+Targets
+-------
+
+.. table:: Main targets
+
+   ====================  ====================================================
+   target                result
+   ====================  ====================================================
+   ``make``              synthesis through placement
+   ``make finish``       the flow's own layout to the GDS, which for the
+                         block is route-5, release 1.0's layout
+                         (``build/flow/results/asap7/brenta_era/base``)
+   ``make eco``          the post-route timing ECO on that layout, which for
+                         the block writes release 1.1's layout
+                         (``build/flow/results/asap7/brenta_era/eco``)
+   ``make views``        the hand-off views of the final layout
+   ``make signoff``      the whole sign-off and the project's own checks on
+                         the final layout
+   ``make ci``           the test command
+   ====================  ====================================================
+
+``make views`` and ``make signoff`` read the layout that ``LAYOUT`` names,
+``eco`` (release 1.1) by default or ``base`` for the flow's own layout. Under
+the current sign-off configuration the base layout fails the hold goal of
++10 ps, so release 1.0 is signed off only at its release commit. Without
+``LEVEL``, ``make signoff`` signs the block at 48 channels only.
+
+``SIGNOFF_ARGS`` passes options to the sign-off command, such as ``--record``
+or ``--release``. The command does not take these two together.
+
+``make scan-shift`` shifts through every scan chain of the final netlist
+against the chain list, and ``make check-gds-layers`` checks that the GDS
+holds no shape above M7. Both are among the own checks that ``make signoff``
+runs after the sign-off command.
+
+Test command
+------------
+
+``make ci`` is the test command, and ``.ci/run`` calls it from a clean
+checkout. It builds the shared platform copy once and then runs four lanes
+side by side.
+
+* The first runs the sign-off command's lock, design, bench, coverage and
+  mutant checks of the block, then its lock, design and bench checks of the
+  derivative.
+* The second runs the four-state run of the RTL and its failing case, the
+  tests of the GDS layer check and the GDS identity, the timing comparison's
+  test and the ECO round check's failing cases.
+* The third runs the block's flow through global placement. The sign-off
+  command's early run on the placed layout then runs beside, in turn, the
+  placement check's test, equivalence of the placed netlist with the RTL, the
+  floorplan and scan check, the stack set-up check, the floorplan check's
+  failing case and the hold cell count's failing cases.
+* The fourth runs the derivative's synthesis and global placement, then its
+  early run and its floorplan and scan check.
+
+It ends with each step's time and a count of the steps that passed and
+failed. A trial from a clean checkout of commit 6a7f84e took 10 minutes, with
+19 steps passed.
+
+Tools
+-----
+
+The project needs the machine's EDA installation. This comprises the
+sign-off command ``signoff``, OpenROAD-flow-scripts in ``$FLOW_HOME`` with the
+ASAP7 platform, OpenROAD, and the synthesis, place-and-route, simulation and
+equivalence tools. ``.ci/run`` installs Tcl, Python 3, make, KLayout and
+Verilator from Debian where they are missing, and stops if ``signoff``,
+``openroad`` or ``$FLOW_HOME`` is missing. ``make tool-versions`` prints the
+versions in use. The folder ``tools/`` names the synthesis, place-and-route,
+simulation and equivalence tools, and its README ("Tools") gives their
+versions and which one runs each step.

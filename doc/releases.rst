@@ -1,0 +1,214 @@
+Releases and status
+===================
+
+Brenta-ERA has been released twice at 48 channels as ``brenta_era``. Release
+1.0 is the flow's own layout route-5, and release 1.1 is the same layout after
+the post-route timing ECO. The 64-channel derivative ``brenta_era_c64`` is in
+progress as release 1.2 and is not signed off. Every figure below names the
+run that made it, and the run records give the reports behind it.
+
+Release 1.1
+-----------
+
+Release 1.1 is the timing ECO of 1.0's layout. It keeps the RTL, constraints
+and flow of 1.0 and starts from route-5. The ECO (``make eco``, run record
+eco-1) added 111 LVT delay cells (``HB1xp67``) at hold-critical scan, port and
+register inputs and routed 223 nets again. Every hold check at every corner
+and in both modes then had +10.9 ps or more, and setup at SS stayed at
++67.3 ps.
+
+These changed from 1.0:
+
+* ``make eco``, the post-route timing ECO stage, with its round check and the
+  check's failing cases in CI (specification, section "Post-route timing
+  ECO", and run record eco-1).
+* The sign-off configuration, which now names the ECO'd layout, holds it to
+  route-5's final DEF by a ``[frozen]`` table and sets a goal of +10 ps hold.
+* The GDS identity, a hash that a rebuild repeats.
+* The hold margins by endpoint kind in the integration notes, and the views
+  rebuilt from the ECO'd layout.
+
+The recording run is signoff-7, ``--record`` at commit 7ebbd2b. It reads
+``SIGNOFF PASS`` with 29 checks, ``frozen`` among them (111 cells added, none
+removed, resized or moved), with the +10 ps hold goal in and the pending list
+empty. Every own check (14) passed in the same invocation. Release 1.1 is
+commit 59fca1d, which adds that run's figures to ``runs/signoff.csv``.
+
+The release run is signoff-8, ``make signoff NUM_CORES=4 SIGNOFF_ARGS="-j 5
+--release"`` from a clean checkout of 59fca1d with an empty ``build/``. It
+rebuilt the layout exactly and read ``SIGNOFF PASS brenta_era: 29 passed``
+with ``frozen`` and ``record`` passed, and all 14 own checks passed. Nothing
+was open. The ECO'd final DEF's SHA-256 is 4e5ccfd8864c..., and its GDS
+identity is a680411f....
+
+signoff-6, the first sign-off of the ECO'd layout, failed one own check,
+because the timing comparison read the frozen check's start as a timed
+layout. The reading was fixed, and signoff-7 passed every own check.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 9ae28b7, with the layout route-5. The whole sign-off
+run signoff-4 (commit 458e57a) reads ``SIGNOFF PASS`` with the die-area goal
+in and the pending list empty, and wrote the record that later runs are held
+to. The release run signoff-5 is ``make signoff NUM_CORES=4 SIGNOFF_ARGS="-j
+5 --release"`` from a clean checkout of 9ae28b7 with an empty ``build/``. It
+built synthesis to the GDS and ran the sign-off command with its release bars
+(``SIGNOFF PASS brenta_era: 29 passed``, the report marked as a release with
+no check left unrun), the ``record`` check among them. All 14 own checks of the
+final layout then passed in the same invocation. The figures of signoff-4 are
+the same at commit 9ae28b7 in signoff-5. Nothing was open, with no pending
+row, no listed fault, and every figure within the record of signoff-4
+(``runs/signoff.csv``).
+
+The final DEF's SHA-256 is route-5's (e5fa04ea6462...). The plain SHA-256 of
+the GDS does not repeat, because the stream writes its date into the library
+and structure headers (5a44947d2f46... in signoff-5, c89b42f7... and
+d607aaa18d69... in later rebuilds). Its identity, the SHA-256 of the stream
+with the header dates zeroed (``make gds-identity``), is 5cd89b81f8ca... in
+every rebuild.
+
+1.0 contains:
+
+* The RTL of commit 2282f8a (RTL d58fe6f4fc94), with the bench, the model and
+  the verification plan.
+* The constraints of both modes and the flow that builds route-5 from them
+  (``make finish``). The layout repeats exactly at ``NUM_CORES=4``.
+* The hand-off views that ``make views`` writes from that layout (GDS,
+  abstract LEF, final netlist, Liberty and SPEF at SS, TT and FF, and the
+  constraints of both modes), checked by ``make check-views`` and ``make
+  compare-views``.
+* The stack set-up script ``scripts/stack_setup.tcl`` for the neighbouring
+  blocks, with its notes.
+* The specification, interface, integration, floorplan and review documents
+  and the run records up to signoff-4.
+
+The views are not committed and are rebuilt from the release commit. Later
+commits on 1.0 added records and notes only: the record of signoff-5, the
+release notes, the hold margins in the integration notes and the mutants'
+line numbers in the verification plan.
+
+Two figures of 1.0 differ from 1.1. Hold at FF was +1.9 ps in signoff-4, and
+setup at SS was the same +67.3 ps. Under the current sign-off configuration,
+with its +10 ps hold goal and its frozen check, the 1.0 layout
+(``LAYOUT=base``) no longer passes, so 1.0 is signed off only at its release
+commit.
+
+What landed between the first sign-off (route-4, signoff-3) and 1.0:
+
+* The outline is fixed in the flow settings (die 311.146 x 195.216 um) and
+  held by the floorplan check.
+* The final SPEF comes from the same extraction as sign-off's. The stack
+  set-up keeps the kit's extraction rules and gives the cut layers their
+  resistance, and ``make correlate`` sets the flow's timing of the final
+  layout beside sign-off's (run record extract-1).
+* The scan chains are ordered again once the clock tree stands, and
+  ``scan_en`` has the timing that the specification gives it. This took the
+  hold buffers from 14,061 to 5,928 (hold-1, route-5).
+* The port buffers stand at their pins, so the timing views' clock-to-output
+  arcs match the block's own timing within 2.4 ps (``make compare-views``).
+* Every array read of the RTL is defined, and the equivalence job proves the
+  placed netlist (in CI) and the final netlist (in ``make signoff``) equal to
+  the RTL, with an x of the RTL taken as a free value.
+* The integration notes, the stack set-up notes and the re-derived floorplan
+  and power-grid notes were written.
+* CI runs in lanes side by side (``make ci``).
+
+RTL
+---
+
+The RTL was frozen at commit 2282f8a (RTL d58fe6f4fc94). It changed once after
+the first freeze (5095e1e), to make every array read of the pacer and the
+queues defined, as the report of sign-off's ``rtl`` check called for. Two
+later changes are selected by ``CHANNELS`` and leave the 48-channel netlist
+unchanged. Commit abedc83 added the derivative's buffer share, and commit
+4597c5d set the reset share to 7 rows plus the allowance, which keeps 10 rows
+at 48 channels and gives 9 at 64. A change to ``rtl/`` from here on cites the
+sign-off report, review row or failing test that calls for it.
+
+The 64-channel derivative
+-------------------------
+
+``brenta_era_c64`` is the same RTL elaborated with ``BRENTA_ERA_C64``
+defined. It has 64 channels, 70 scan chains and the buffer share with a
+two-row allowance (specification, section "Buffer share at 64 channels"), and
+it is placed on an outline of its own. It is built with
+``LEVEL=brenta_era_c64`` in ``build/brenta_era_c64``.
+
+Its current layout is route-c64-3 with the ECO eco-c64-2, built at commit
+89f64f5 (final DEF 4ecdf189d9a0...). The sign-off run signoff-c64-2 at commit
+aff1683 reads ``SIGNOFF OPEN``, with 25 checks passed and five open under the
+pending list, so the derivative is not signed off. Its own checks passed 13
+of 14. Its figures are given beside the block's in Brenta-ERA, section
+"Targets and results".
+The placed setup at SS was +62.0 ps and the global route met its bound of
+twelve edges with four (route-c64-3). The ECO added 65 delay cells, which
+took hold at FF from +7.1 to +11.0 ps in the stage's own timing (eco-c64-2).
+
+.. image:: layout_c64.png
+   :width: 480
+
+The picture is eco-c64-2's final layout, drawn as the block's is.
+
+The open items below have their causes in run record signoff-c64-2.
+
+* ``bench`` is a row of the pending list. The ``isolation`` run's lone channel
+  reaches 387.1 Gb/s against 394 Gb/s at the reset share of 8 rows
+  (``512/CHANNELS``, the plan's value) that signoff-c64-2 ran with. A share
+  of 9 rows gives 409.8 Gb/s (bench-c64-share-1). Commit 4597c5d set the reset
+  share at 64 channels to 9 rows, and no sign-off run has been made on it yet.
+* ``coverage``, ``mutants`` and ``gatesim`` are pending rows too, and fail
+  with ``bench`` because they need every run to pass. Without the
+  single-channel check the runs reach 98.1% of lines and 97.2% of branches,
+  and the mutants reach 83% against the bar of 85%. Three of the five
+  survivors are new at 64 channels and still need better tests.
+* ``record`` is pending. The derivative has no row in ``runs/signoff.csv``
+  until a run of it reads ``SIGNOFF PASS``.
+* The own check ``compare-views`` fails on the derivative. The port buffers
+  of ``ing_ready`` and ``pcs_valid`` stand up to 31 um from their pins after
+  the last repair, so their timing view arcs miss the wire to the pin, by up
+  to 14.5 ps at SS. Its views are not fit for hand-off.
+* The derivative's die-area goal (65,109.1 um2 from its fixed outline) was
+  not in its locked limits when signoff-c64-2 ran. Commit 4597c5d added it
+  (at most 65,110 um2), and no sign-off run has checked it yet. Its
+  global-route overflow bound is twelve edges against the block's five.
+
+The first sign-off of the derivative, signoff-c64-1 on route-c64-2, read
+``SIGNOFF FAIL``. Its port buffer miss (four ``ing_data`` inputs without a
+port buffer) is closed by route-c64-3. ``make signoff`` without ``LEVEL``
+signs the block at 48 channels only, until the derivative reads ``SIGNOFF
+PASS``.
+
+Known weaknesses of the block
+-----------------------------
+
+These stand in both releases unless the item says otherwise.
+
+* Sign-off's ``rtl`` check rests 766 of its compare points on random runs, 616
+  of them behind the pacer's two multipliers. The equivalence job's proof of
+  the final netlist covers them (Brenta-ERA verification).
+* Three mutants survive. Brenta-ERA verification gives the reasoning for
+  each, which is not a proof.
+* In 1.0, hold at FF was +1.9 ps on a scan input (``scan_in[27]`` into a flop
+  behind a clock gate), +8.2 ps on a port input (``ing_data[176]``) and
+  +10.7 ps between two registers' data pins. Release 1.1 restores +10 ps on
+  the routed layout by the ECO (+11.0, +10.9 and +11.1 ps). The integration
+  notes give these margins by kind, which the timing abstract does not show.
+* The ECO stage's timer reads hold up to 1.8 ps above sign-off's at SS on the
+  ``scan_in`` paths, which its 1 ps edit margin does not cover at SS. No SS
+  check came near the goal in eco-1 (worst +11.8 ps).
+* The SPEF views carry the same parasitics at every corner, since the kit's
+  extraction rules have one model.
+* The macros have typical timing views only, so setup and hold on paths
+  through them, the block's power and its IR drop are estimates. The power
+  counts each macro's Liberty power and an assumed figure on top of it.
+* The stack set-up keeps the kit's extraction rules whole, with tables for
+  M8 and above that no wire uses, because a copy cut at M7 raised the
+  extracted capacitance by 7% against sign-off's.
+* The flow's setup slack on the final SPEF reads up to 5.5 ps below
+  sign-off's on one path (extract-1), and the report of ``make finish`` still
+  times on the router's own extraction.
+* Global routing met its overflow bound of five edges with three (route-5).
+  The count moves by a few edges from one placement to the next.
+* ``pcs_ready`` reaches the output data selects as well as the clock-gate
+  enables. Review row R12 gives the reason it stays.
