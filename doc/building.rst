@@ -1,5 +1,5 @@
-Building and testing
-====================
+Build targets and tests
+=======================
 
 Every result is written under ``build/``, which is never committed. The block
 at 48 channels is built by default. ``LEVEL=brenta_era_c64`` builds the

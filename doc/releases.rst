@@ -88,8 +88,8 @@ commits on 1.0 added records and notes only: the record of signoff-5, the
 release notes, the hold margins in the integration notes and the mutants'
 line numbers in the verification plan.
 
-Two figures of 1.0 differ from 1.1. Hold at FF was +1.9 ps in signoff-4, and
-setup at SS was the same +67.3 ps. Under the current sign-off configuration,
+In 1.0, hold at FF was +1.9 ps (signoff-4) against +10.9 ps in 1.1, and setup
+at SS was the same +67.3 ps. Under the current sign-off configuration,
 with its +10 ps hold goal and its frozen check, the 1.0 layout
 (``LAYOUT=base``) no longer passes, so 1.0 is signed off only at its release
 commit.
@@ -112,7 +112,7 @@ What landed between the first sign-off (route-4, signoff-3) and 1.0:
   the RTL, with an x of the RTL taken as a free value.
 * The integration notes, the stack set-up notes and the re-derived floorplan
   and power-grid notes were written.
-* CI runs in lanes side by side (``make ci``).
+* CI runs in three lanes side by side (``make ci``).
 
 RTL
 ---
