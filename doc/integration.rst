@@ -12,23 +12,42 @@ The figures are those of release 1.1: the ECO'd layout eco-1 (route-5 with
 commit 7ebbd2b with the RTL of commit 2282f8a. Where a figure of release 1.0
 (route-5, signoff-4) is given beside it, the text says so.
 
+The 64-channel derivative ``brenta_era_c64`` is integrated in the same way,
+and each section below gives where it differs. Its figures are those of
+signoff-c64-2 at commit aff1683, on the layout of eco-c64-2 (route-c64-3 with
+65 hold delay cells added after routing, built at commit 89f64f5). The
+derivative is not signed off, and its views are not yet fit for hand-off
+(see Rebuilding the views).
+
 Outline and placement
 ---------------------
 
-.. table:: Outline
+.. list-table:: Outline
+   :header-rows: 1
+   :widths: 16 42 42
 
-   =============================  ============================================
-   die                            311.146 x 195.216 um, 60,740.7 um2
-   core box                       (1.026, 1.080) to (310.122, 194.130) um
-   metal                          M1 to M7, nothing on V7 and above
-   macros                         16 ``fakeram_256x64``, 1 ``fakeram7_256x32``,
-                                  2 ``fakeregfile_128x64``, inside the core
-   =============================  ============================================
+   * -
+     - ``brenta_era``
+     - ``brenta_era_c64``
+   * - die
+     - (0, 0) to (311.146, 195.216) um, 60,740.7 um2
+     - (0, 0) to (321.946, 202.236) um, 65,109.1 um2
+   * - core box
+     - (1.026, 1.080) to (310.122, 194.130) um
+     - (1.026, 1.080) to (320.922, 201.150) um, 319.896 x 200.070 um
+   * - metal
+     - M1 to M7, nothing on V7 and above
+     - as the block
+   * - macros
+     - 16 ``fakeram_256x64``, 1 ``fakeram7_256x32``, 2
+       ``fakeregfile_128x64``, inside the core
+     - as the block
 
-The outline is derived in the floorplan notes. Every sign-off figure is for
-the block in R0. A copy may also be placed mirrored (MX or MY) where the
-top's pin plan and grid allow it, because mirroring changes no layer and no
-wire length inside the block:
+Each outline is fixed in its level's flow settings and derived in the
+floorplan notes, the derivative's in their section "The 64-channel
+derivative". Every sign-off figure is for a copy in R0. A copy may also be
+placed mirrored (MX or MY) where the top's pin plan and grid allow it,
+because mirroring changes no layer and no wire length inside the block:
 
 * MX exchanges north and south, so the ring, clock, reset and scan pins
   face south.
@@ -41,8 +60,9 @@ then change direction against the top's preferred layers.
 Each copy must be placed so that its track grids coincide with the top's on
 every layer from M2 to M7. The block's grids start from its origin as the
 abstract's ``TRACKS`` statements give them, for example M7 at x = 0.016 um
-with a 0.064 um pitch. The die width is not a whole number of M7 pitches,
-so an MY copy needs an origin offset of its own to stay on the grid.
+with a 0.064 um pitch, at both levels. Neither die width is a whole number of
+M7 pitches, so an MY copy needs an origin offset of its own to stay on the
+grid.
 
 Pins
 ----
@@ -50,7 +70,7 @@ Pins
 The pins stand on three edges and alternate between layers as below. Their
 order along each edge is given in the floorplan notes.
 
-.. table:: Pins by edge and layer
+.. table:: Pins of ``brenta_era`` by edge and layer
 
    =====  =====  =====  ================  ===================================
    edge   layer  pins   span (um)         ports
@@ -72,6 +92,89 @@ Every pin is on a track of its layer and reaches the die edge. The west
 pins stop below the north macro row, so the top 43 um of the west edge
 carries no pin.
 
+The derivative keeps the block's west and east pins and adds six scan pairs
+on the north edge, spread over the whole edge as the block's 64 are. Its
+spans follow its taller and wider die, and its west pins again stop below the
+north macro row (159.120 um), leaving the top 43 um of the west edge free.
+
+.. table:: Pins of ``brenta_era_c64`` by edge and layer (eco-c64-2)
+
+   =====  =====  =====  ================
+   edge   layer  pins   span (um)
+   =====  =====  =====  ================
+   west   M4     297    1.212 to 159.036
+   west   M6     296    1.488 to 158.736
+   east   M4     333    1.212 to 200.700
+   east   M6     333    1.552 to 200.976
+   north  M5     281    3.132 to 320.652
+   south  none   0
+   =====  =====  =====  ================
+
+The port list is the same at both levels except for the scan width. Two
+ports keep their width but differ in use, as below.
+
+.. list-table:: Ports that differ by level
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - port
+     - ``brenta_era``
+     - ``brenta_era_c64``
+   * - ``scan_in``, ``scan_out``
+     - 64 bits, one per chain
+     - 70 bits, one per chain
+   * - ``ing_channel``
+     - 6 bits, channels 0 to 47 valid, and a beat on 48 to 63 is dropped
+     - 6 bits, channels 0 to 63 valid
+   * - ``ing_afull``
+     - 64 bits, bits 48 to 63 held high
+     - 64 bits, one per channel
+
+Almost-full rule of the source
+------------------------------
+
+The packet buffer that feeds a copy must keep the almost-full rule of the
+ingress (Brenta-ERA interface, section "Ingress"). If ``ing_afull[c]`` is
+high at the pins in cycle t, the source must start no row on channel c in
+cycle t+1. The beat that completes the row in progress is still allowed. The
+rule is judged at the block's pins, so a register stage that the top adds on
+``ing_afull`` or on the ingress beats counts against the source's reaction.
+
+The two levels differ in what the block does with a late reaction. The
+48-channel block counts a row start as a breach only when the bit was high
+in each of the four cycles before it, so a reaction within four cycles is
+tolerated. At 64 channels the breach rule is the source's rule itself, and no late reaction
+is tolerated. A row started in the cycle after the bit is high at the pins is
+dropped with the rest of its packet, the queued part of the packet is ended
+with an error and ``DROP_BREACH`` counts it. A source or top that was built
+on the block's tolerance must be checked again before it feeds the
+derivative.
+
+.. list-table:: Almost-full loop by level
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * -
+     - ``brenta_era``
+     - ``brenta_era_c64``
+   * - breach when ``ing_afull[c]`` was high at the pins in
+     - each of the four cycles before the row start
+     - the cycle before the row start
+   * - allowance, rows that may still reach a channel after its bit rises
+     - 3
+     - 2
+   * - reset values of guarantee, reserve and share (rows)
+     - 2, 8, 10
+     - 1, 8, 9
+
+The reset share at 64 channels is 9 rows since commit 4597c5d, and 10 at 48
+channels as before. The derivative's sign-off runs so far, signoff-c64-1 and
+signoff-c64-2, had the earlier reset share of 8 rows, at which a lone channel
+reaches 387.1 Gb/s against 394. A share of 9 rows gave 409.8 Gb/s
+(bench-c64-share-1), and no sign-off run has been made on it yet. Software
+that raises the guarantee must keep ``CHANNELS * (guarantee + A) + reserve``
+at most 256, where A is the allowance.
+
 Supply
 ------
 
@@ -79,17 +182,30 @@ VDD and VSS enter on M7 only. The block has 166 straps of each supply,
 0.544 um wide, running the full die height from 0 to 195.216 um. They are
 the abstract's supply pins, and their x positions are listed in the
 sign-off configuration (``signoff/brenta_era.toml``, section ``power``) as
-the points where the IR analysis feeds them.
+the points where the IR analysis feeds them. The derivative has 170 straps
+of each supply, running from 0 to 202.236 um, listed in the same way in
+``signoff/brenta_era_c64.toml``.
 
-.. table:: M7 straps
+.. list-table:: M7 straps
+   :header-rows: 1
+   :widths: 22 14 40 24
 
-   ===================  ==================  =====  ============
-   region               x (um)              pairs  pitch (um)
-   ===================  ==================  =====  ============
-   west strip           1.026 to 35.822     12     2.752
-   macro columns        35.822 to 246.512   131    1.600
-   east strip           246.512 to 310.122  23     2.752
-   ===================  ==================  =====  ============
+   * - region
+     - pitch (um)
+     - ``brenta_era``, x (um) and pairs
+     - ``brenta_era_c64``, pairs
+   * - west strip
+     - 2.752
+     - 1.026 to 35.822, 12
+     - 14
+   * - macro columns
+     - 1.600
+     - 35.822 to 246.512, 131
+     - 131
+   * - east strip
+     - 2.752
+     - 246.512 to 310.122, 23
+     - 25
 
 The top must feed every strap at both ends, at the north and south die
 edges, since the IR analysis of the block places its sources there (0.272
@@ -97,22 +213,36 @@ um inside each edge). With a strap fed at one end only, the drop figures
 below no longer hold. The stack ends at M7, so the connection is the top's
 own M7 straps continued across the north and south edges on the same x.
 
-.. table:: Static IR drop at TT (estimate)
+.. list-table:: Power and static IR drop at TT (estimates)
+   :header-rows: 1
+   :widths: 30 35 35
 
-   ===========================  ===========  ===========
-   item                         VDD          VSS
-   ===========================  ===========  ===========
-   limit, block and top         3% (21 mV)   3% (21 mV)
-   block, signoff-7             1.60%        1.68%
-                                (11.2 mV)    (11.7 mV)
-   left to the top              1.40%        1.32%
-                                (9.8 mV)     (9.3 mV)
-   current per copy             212.5 mA     212.5 mA
-   ===========================  ===========  ===========
+   * -
+     - ``brenta_era`` (signoff-7)
+     - ``brenta_era_c64`` (signoff-c64-2)
+   * - power, ``workload``
+     - 148.8 mW, 123.6 mW of it in the macros
+     - 150.3 mW, 123.8 mW of it in the macros
+   * - current per copy at 0.7 V
+     - 212.5 mA
+     - 214.7 mA
+   * - IR drop limit, block and top
+     - 3% (21 mV) on each rail
+     - 3% (21 mV) on each rail
+   * - IR drop in the block
+     - VDD 1.60% (11.2 mV), VSS 1.68% (11.7 mV)
+     - VDD 1.69% (11.8 mV), VSS 1.72% (12.0 mV)
+   * - left to the top
+     - VDD 1.40% (9.8 mV), VSS 1.32% (9.3 mV)
+     - VDD 1.31% (9.2 mV), VSS 1.28% (9.0 mV)
 
-The drop and the current rest on the assumed macro power and are estimates.
-The share left to the top is the drop allowed from the chip's supply to the
-strap ends of each copy.
+The power counts each macro's Liberty power and an assumed figure on top of
+it, so the power, the current, the drop and the share left to the top are
+estimates at both levels. The rest of each copy, its logic and clock trees,
+takes 25.2 mW in the block and 26.5 mW in the derivative. The share left to
+the top is the drop allowed from the chip's supply to the strap ends of each
+copy. The analysis feeds each rail at 332 points in the block and 340 in the
+derivative.
 
 Clocks and resets
 -----------------
@@ -131,8 +261,9 @@ Clocks and resets
 
 The two clocks are asynchronous. In signoff-7 the mean clock latency of
 ``core_clk`` at SS was 306.9 ps and the skew among the port registers 22.4
-ps, as in 1.0: the ECO added no clock cell. The top balances its own clock tree against the latency in the Liberty
-views.
+ps, as in 1.0: the ECO added no clock cell. In signoff-c64-2 the derivative's
+were 307.0 ps and 28.5 ps. The top balances its own clock tree against the
+latency in the Liberty views.
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous, active low, and each is
 synchronized inside the block by two flops of its own domain. Either may be
@@ -145,7 +276,7 @@ and must be tied to a different constant in each copy, before the ring
 reset is released. It is timed as a ``ring_clk`` input.
 
 The port budgets of the functional mode, as the functional constraints set
-them, are these:
+them, are these at both levels, which read the same constraint files:
 
 .. table:: Port budgets
 
@@ -162,23 +293,33 @@ them, are these:
 Scan
 ----
 
-The block holds 64 scan chains, each from ``scan_in[i]`` to
-``scan_out[i]``, with ``scan_en`` common to all. Chains stay within one
-clock domain.
+The block holds 64 scan chains and the derivative 70, each from
+``scan_in[i]`` to ``scan_out[i]``, with ``scan_en`` common to all. Chains
+stay within one clock domain.
 
-.. table:: Scan chains (route-5; the ECO changed no chain)
+.. list-table:: Scan chains of route-5 and route-c64-3, unchanged by the ECOs
+   :header-rows: 1
+   :widths: 16 18 33 33
 
-   ==========  ============  ===============================
-   chain       clock         flops
-   ==========  ============  ===============================
-   0           ``ring_clk``  252
-   1 to 62     ``core_clk``  347 each
-   63          ``core_clk``  346
-   all                       22,112
-   ==========  ============  ===============================
+   * - chain
+     - clock
+     - ``brenta_era``, flops
+     - ``brenta_era_c64``, flops
+   * - 0
+     - ``ring_clk``
+     - 252
+     - 252
+   * - 1 and up
+     - ``core_clk``
+     - 347 in chains 1 to 62, 346 in chain 63
+     - 351 in chains 1 to 30, 350 in chains 31 to 69
+   * - all
+     -
+     - 22,112
+     - 24,432
 
-A full shift takes 347 cycles. Both clocks run at 10 ns in scan shift
-mode.
+A full shift takes 347 cycles in the block and 351 in the derivative. Both
+clocks run at 10 ns in scan shift mode.
 
 ``scan_en`` is static within a test pattern and has no hold requirement.
 The top changes it only between shift and capture, with both clocks stopped
@@ -224,7 +365,9 @@ from its last driver to the pin. Every port buffer therefore stands at its
 pin (placed there ahead of repair after global placement), and the 1 to 3 um
 of net left beyond it is worth at most 2.4 ps at SS. Before that change,
 buffers pulled toward the logic left nets of up to 250 um, and the arcs fell
-short by up to 108 ps at SS (``scan_out[1]``).
+short by up to 108 ps at SS (``scan_out[1]``). In the derivative two port
+buffers stand off their pins after the last repair, as the comparison below
+shows.
 
 Comparison with the block's own timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -250,30 +393,59 @@ The tolerance is 3 ps: the port net left beyond each buffer (up to 2.4 ps at
 SS) and the writer's rounding to 0.01 ps. It is under the smallest hold slack
 that sign-off measured at FF and under half of the hold uncertainty (8 ps).
 
-.. list-table:: Largest difference, Liberty less block, in ps (eco-1, in signoff-7's own checks)
+.. list-table:: Largest difference, Liberty less block, in ps (eco-1 in signoff-7's own checks, eco-c64-2 in signoff-c64-2's)
    :header-rows: 1
 
    * - arc
-     - SS
-     - FF
+     - ``brenta_era`` SS
+     - ``brenta_era`` FF
+     - ``brenta_era_c64`` SS
+     - ``brenta_era_c64`` FF
    * - setup
+     - +0.17
+     - +0.08
      - +0.17
      - +0.08
    * - hold
      - -0.00
      - -0.00
+     - +0.00
+     - +0.01
    * - clock-to-output, late
      - -1.98
      - -0.73
+     - -13.59
+     - -6.54
    * - clock-to-output, early
      - -2.31
      - -1.06
+     - -14.52
+     - -7.06
    * - late, times 1.05, against the derated block
      - -2.08
      - -0.77
+     - -14.26
+     - -6.87
    * - early, times 0.95, against the derated block
      - -2.20
      - -1.01
+     - -13.80
+     - -6.71
+
+The derivative fails the comparison. Every arc outside the tolerance belongs
+to ``ing_ready`` or ``pcs_valid``, 16 arcs at each corner, and the worst
+(``ing_ready``, -14.52 ps at SS) is listed above. The port buffer of
+``ing_ready`` stands at (19.7, 81.3) um, about 31 um from its pin at (0,
+69.7) um. The resize hook had moved it to its pin, and a later repair moved
+it back toward its driver, so the wire from the buffer to the pin lies
+outside the arcs. Until a run passes this comparison, the derivative's
+clock-to-output arcs of these two outputs fall short by up to 14.5 ps at SS
+and 7.1 ps at FF, and its views are not fit for hand-off.
+
+The derivative is compared on the block's sample. This holds
+``ing_afull[0]``, ``ing_afull[47]``, ``scan_out[1]`` and ``scan_out[63]``,
+so ``ing_afull[48]`` to ``[63]`` and the scan ports of chains 64 to 69 are
+not sampled.
 
 The core scan inputs have no setup arc and no constrained setup path, since
 functional mode does not time their setup.
@@ -298,25 +470,56 @@ modes):
    * - endpoint kind
      - release 1.0 (signoff-4)
      - release 1.1 (signoff-7)
+     - ``brenta_era_c64`` (signoff-c64-2)
    * - scan input
      - +1.9 ps, ``scan_in[27]`` into a flop behind a clock gate
      - +11.0 ps, a scan hop inside the pacer
+     - +11.0 ps, a scan hop inside the pacer,
+       ``u_pacer.g_channel[17].credit_q[16]`` to
+       ``u_pacer.g_channel[16].credit_q[16]``
    * - port input
      - +8.2 ps, ``ing_data[176]``
      - +10.9 ps, ``ring_in_data[4]``
+     - +11.0 ps, ``ring_in_data[5]``
    * - register to register (data input)
      - +10.7 ps, ``u_ingress.skid_beat[68]`` to ``u_ingress.in_beat[68]``
      - +11.1 ps, ``u_ingress.skid_beat[104]`` to ``u_ingress.in_beat[104]``
+     - +13.3 ps, ``u_queues.afull_d1_q[44]`` to
+       ``u_queues.row_allowed_q[44]``
    * - macro input
      - +15.0 ps, write data into a buffer SRAM
      - +15.0 ps, the same path
+     - +19.4 ps, write data into a buffer SRAM
    * - port output
      - +54.8 ps, ``scan_out[31]``
      - +54.1 ps, ``scan_out[31]``
+     - +55.1 ps, ``scan_out[58]``
 
 At TT and SS every hold check of 1.1 has at least +11.8 ps. In 1.0 the
-``scan_in[27]`` path had +4.2 ps at TT and +1.9 ps at SS. ``make
+``scan_in[27]`` path had +4.2 ps at TT and +1.9 ps at SS. In the derivative
+every hold check has at least +16.9 ps at TT and +25.1 ps at SS. ``make
 hold-census`` prints these figures from a sign-off run's own tables.
+
+The derivative's ECO, eco-c64-2, added 65 HB1 delay cells for hold at FF, on
+58 scan inputs, 6 port inputs and one register input. In the stage's own timing it
+took the worst hold check from +7.08 ps, on the scan input of
+``u_ingress.g_channel[14].g_used.open_q``, to +11.00 ps. ``make hold-cells``
+sorts the hold buffers of the final layout by the endpoints that they serve.
+In signoff-c64-2's own checks the derivative held 7,117 of them (533.7 um2,
+5.8% of the cells and 2.8% of their area).
+
+.. table:: Hold buffers of ``brenta_era_c64`` by endpoint kind (signoff-c64-2)
+
+   ========================  ========  =========  ==========
+   endpoint kind             buffers   share      area (um2)
+   ========================  ========  =========  ==========
+   scan input                3,762     52.9%      263.1
+   functional                1,995     28.0%      168.6
+   macro input               1,342     18.9%      100.4
+   more than one kind        18        0.3%       1.5
+   ``scan_en``, port output  0         0.0%       0.0
+   and clock
+   ========================  ========  =========  ==========
 
 A top that times the block flat, from its netlist and SPEF, builds its own
 clock arrival at ``core_clk`` and ``ring_clk`` and so moves these figures.
@@ -334,14 +537,17 @@ three SPEF files carry the same resistance and capacitance, and the corners
 differ only in their cell libraries. On the ECO'd layout the flow reads the
 same clock latency as sign-off at every corner (306.9 ps mean at SS), the
 same setup slack (+67.3 ps at SS) and hold at FF 0.7 ps below sign-off's
-(+10.2 against +10.9 ps; ``make correlate`` in signoff-7's own checks).
+(+10.2 against +10.9 ps; ``make correlate`` in signoff-7's own checks). On
+the derivative's layout it reads the same mean clock latency (307.0 ps at
+SS), setup at SS 0.5 ps below sign-off's (+90.9 against +91.4 ps) and the
+same hold at FF (+11.0 ps; ``make correlate`` in signoff-c64-2's own checks).
 
 Abstract LEF
 ------------
 
-The abstract is the block's outline, 311.146 by 195.216 um, with every signal
-pin as the final layout places it and the supply pins ``VDD`` and ``VSS`` on
-M7. ``make check-views`` checks each pin against the final DEF in layer and
+The abstract is the block's outline, 311.146 by 195.216 um (321.946 by
+202.236 um for the derivative), with every signal pin as the final layout
+places it and the supply pins ``VDD`` and ``VSS`` on M7. ``make check-views`` checks each pin against the final DEF in layer and
 shape, and against the floorplan's pin plan, which the Pins section above
 gives by edge and layer.
 
@@ -366,7 +572,8 @@ The macros have timing views for the typical corner only and a partly
 assumed power. Setup and hold on paths through the macros, the block's
 setup WNS, its power and its IR drop are therefore estimates, and so are
 the current and the share of the IR drop above. The specification's
-section on macro views and estimates gives what each rests on.
+section on macro views and estimates gives what each rests on. The same holds
+for the derivative, whose macros are the block's.
 
 Stack set-up script
 -------------------
@@ -389,16 +596,29 @@ check on four broken copies, which it must reject. The rules are in
 ``flow/views.mk``. Each corner is written in a router session of its own,
 so ``make -j 3 views NUM_CORES=1`` writes the three corners side by side.
 
-.. table:: Views in ``build/views``
+``make views LEVEL=brenta_era_c64`` does the same for the derivative. It
+reads the final layout in
+``build/brenta_era_c64/flow/results/asap7/brenta_era_c64/eco`` and writes
+the views to ``build/brenta_era_c64/views`` under the name
+``brenta_era_c64``.
+
+.. table:: Views, where <name> is ``brenta_era`` in ``build/views`` or ``brenta_era_c64`` in ``build/brenta_era_c64/views``
 
    =============================  ============================================
    file                           contents
    =============================  ============================================
-   ``brenta_era.gds``             final layout
-   ``brenta_era.lef``             abstract: outline, pins, M7 straps and
+   ``<name>.gds``                 final layout
+   ``<name>.lef``                 abstract: outline, pins, M7 straps and
                                   obstructions
-   ``brenta_era.v``               final netlist
-   ``brenta_era_<corner>.lib``    timing model, SS, TT and FF
-   ``brenta_era_<corner>.spef``   parasitics, SS, TT and FF
-   ``brenta_era_<mode>.sdc``      constraints, func and shift
+   ``<name>.v``                   final netlist
+   ``<name>_<corner>.lib``        timing model, SS, TT and FF
+   ``<name>_<corner>.spef``       parasitics, SS, TT and FF
+   ``<name>_<mode>.sdc``          constraints, func and shift
    =============================  ============================================
+
+The derivative's views are not fit for hand-off. In signoff-c64-2 they passed
+the view check of ``make views`` and ``make test-views`` and failed ``make
+compare-views``, because the port buffers of ``ing_ready`` and ``pcs_valid``
+stand off their pins (see Comparison with the block's own timing). They may
+be handed off once a sign-off run of the derivative passes ``compare-views``
+on a layout whose port buffers stand at their pins after the last repair.
