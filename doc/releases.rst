@@ -160,7 +160,8 @@ The open items below have their causes in run record signoff-c64-2.
 * ``coverage``, ``mutants`` and ``gatesim`` are pending rows too, and fail
   with ``bench`` because they need every run to pass. Without the
   single-channel check the runs reach 98.1% of lines and 97.2% of branches,
-  and the mutants reach 83% against the bar of 85%. Three of the five
+  and the mutants reach 83% against the bar of 85% (run record
+  signoff-c64-1). Three of the five
   survivors are new at 64 channels and still need better tests.
 * ``record`` is pending. The derivative has no row in ``runs/signoff.csv``
   until a run of it reads ``SIGNOFF PASS``.
