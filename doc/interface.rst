@@ -160,12 +160,12 @@ is sampled by the edge that ends cycle 0.
      - scan shift enable; 0 in functional operation
    * - ``scan_in``
      - in
-     - 64
+     - 64 (70 at 64 channels)
      - both
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 64
+     - 64 (70 at 64 channels)
      - both
      - scan chain outputs; 0 until the chains are stitched in the layout
 
