@@ -286,6 +286,25 @@ SIGNOFF_OWN_CHECKS = check-gds-layers power-sources final-floorplan scan-shift t
                      four-state-netlist eqcheck-final views test-views compare-views test-compare-views \
                      hold-cells correlate
 
+# Without LEVEL on the command line, make signoff builds and signs both levels side by side, each with
+# its own log under build/, once the shared platform copy stands, and passes only when both do.
+SIGNOFF_LEVELS = brenta_era brenta_era_c64
+
+ifeq ($(origin LEVEL),file)
+signoff: platform
+	@status=0; pids=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  echo "signoff: $$level, log build/signoff_$$level.log"; \
+	  $(MAKE) --no-print-directory signoff LEVEL=$$level > build/signoff_$$level.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  echo "== $$level"; \
+	  grep -E '^(SIGNOFF |own checks: |FAIL )' build/signoff_$$level.log || { echo "signoff: no verdict for $$level"; status=1; }; \
+	done; \
+	echo "signoff: both levels $$(test $$status -eq 0 && echo passed || echo failed)"; \
+	exit $$status
+else
 signoff: $(LAYOUT_DONE)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT) $(SIGNOFF_ARGS) || status=1; \
@@ -297,6 +316,7 @@ signoff: $(LAYOUT_DONE)
 	done; \
 	echo "own checks: $$passed passed, $$failed failed"; \
 	exit $$status
+endif
 
 # slack at both corners, cells and utilization of the repaired placement as
 # it stands, without rebuilding it
