@@ -62,6 +62,7 @@ export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
 export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(DESIGN_DIR)/port_buffers.tcl
+export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/port_sites_record.tcl
 
 # timing repair at both corners, in ps
 export HOLD_SLACK_MARGIN = 10

@@ -140,6 +140,14 @@ estimate_parasitics -placement
 # both passes.
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L}]
 repair_timing_helper -setup
+
+# port buffers that setup repair pulled off their pins go back before hold repair sees them
+source [file join [file dirname [info script]] port_sites.tcl]
+set strays [port_site_strays]
+port_site_restore $strays
+if {[llength $strays] > 0} {
+  estimate_parasitics -placement
+}
 repair_timing_helper -hold
 set_dont_use $::env(DONT_USE_CELLS)
 

@@ -7,7 +7,10 @@ ECO_START = $(ECO_WORK)/start.odb
 ECO_FINAL_DEF = $(ECO_RESULTS)/6_final.def
 ECO_FINAL_GDS = $(ECO_RESULTS)/6_final.gds
 ECO_FINAL_SPEF = $(ECO_RESULTS)/6_final.spef
-ECO_START_CONGESTION = $(FLOW_WORK)/reports/asap7/$(LEVEL)/base/congestion_post_recover_power.rpt
+# the global route's last congestion report, after any port buffers were put back
+ECO_GRT_CONGESTION = $(FLOW_WORK)/reports/asap7/$(LEVEL)/base/congestion_post_recover_power.rpt
+ECO_PORT_CONGESTION = $(FLOW_WORK)/reports/asap7/$(LEVEL)/base/congestion_post_port_buffers.rpt
+ECO_START_CONGESTION = $(ECO_WORK)/round0_congestion.rpt
 
 # The stage repeats exactly only at a fixed thread count, so it does not follow NUM_CORES.
 ECO_THREADS = 8
@@ -92,6 +95,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs $(call unless_present,$(ECO_FINAL_GDS))
 	cat $(ECO_WORK)/start.sha256
 	cp $(ECO_START) $(ECO_WORK)/round0.odb
 	cp $(BASE_SPEF) $(ECO_WORK)/round0.spef
+	cp $$(ls $(ECO_PORT_CONGESTION) 2> /dev/null || echo $(ECO_GRT_CONGESTION)) $(ECO_START_CONGESTION)
 	$(call eco_report,$(ECO_WORK)/round0.odb,$(ECO_WORK)/round0.spef,$(ECO_START_CONGESTION),0)
 	@if test "$(ECO_SETUP_BOUND_PS)" = start; then \
 	  $(ECO_CHECK_COMMAND) bound $(ECO_WORK)/round0.txt --margin $(ECO_SETUP_MARGIN_PS) > $(ECO_BOUND_FILE) || \

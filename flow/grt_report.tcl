@@ -1,3 +1,18 @@
+# port buffers back at their pins
+# The stage's own repair is the last step that moves cells. A port buffer that it pulled off its pin
+# goes back, and only the nets that the move touches are routed again.
+source [file join [file dirname [info script]] port_sites.tcl]
+set port_congestion $::env(REPORTS_DIR)/congestion_post_port_buffers.rpt
+file delete $port_congestion
+set strays [port_site_strays]
+port_site_restore $strays
+if {[llength $strays] > 0} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $port_congestion
+  estimate_parasitics -global_routing
+}
+
 # Slack on the global routes, after the stage's own repair, against the floors that detailed routing
 # needs. Setup gains 20 ps or more from global to detailed routes on this kit, so a small miss may go on.
 set lines {}
@@ -18,7 +33,7 @@ lappend lines "floors: setup $::env(ROUTE_MIN_SETUP_SLACK) ps, hold $::env(ROUTE
 
 # overflow of the last route, from the last congestion report that the stage wrote
 set congestion ""
-foreach name {congestion_post_recover_power congestion_post_repair_timing congestion_post_repair_design congestion} {
+foreach name {congestion_post_port_buffers congestion_post_recover_power congestion_post_repair_timing congestion_post_repair_design congestion} {
   if {[file exists $::env(REPORTS_DIR)/$name.rpt]} {
     set congestion $::env(REPORTS_DIR)/$name.rpt
     break
