@@ -186,21 +186,22 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [hold_cells_area $inst]}]
 }
 
-# Hold repair names every buffer that it inserts holdN. A cell of that name that is no buffer means
-# the naming has changed, and the counts would be wrong.
+# Hold repair names every buffer that it inserts holdN, and the ECO names its delay cells eco_holdN.
+# A cell of either name that is no buffer means the naming has changed, and the counts would be wrong.
 set hold_cells {}
+set sources {repair eco}
 foreach inst [$block getInsts] {
-  if {![regexp {^hold[0-9]+$} [$inst getName]]} {
+  if {![regexp {^(eco_)?hold[0-9]+$} [$inst getName] -> eco]} {
     continue
   }
   set master_name [[$inst getMaster] getName]
   if {![regexp {^(BUF|HB)} $master_name]} {
     hold_cells_fail "[$inst getName] is a $master_name, not a buffer"
   }
-  lappend hold_cells $inst
+  lappend hold_cells [list $inst [expr {$eco eq "" ? "repair" : "eco"}]]
 }
 if {[llength $hold_cells] == 0} {
-  hold_cells_fail "$design_file has no hold buffers (holdN), so it is not a layout after hold repair"
+  hold_cells_fail "$design_file has no hold buffers (holdN or eco_holdN), so it is not a layout after hold repair"
 }
 
 # classify
@@ -212,10 +213,13 @@ set hops [dict create]
 set masters [dict create]
 set unreached {}
 foreach name $class_names {
-  dict set counts $name 0
+  foreach source $sources {
+    dict set counts $name $source 0
+  }
   dict set areas $name 0.0
 }
-foreach inst $hold_cells {
+foreach entry $hold_cells {
+  lassign $entry inst source
   set out [$inst findITerm Y]
   set net [$out getNet]
   set kinds [expr {$net eq "NULL" ? {} : [hold_cells_kinds $net]}]
@@ -227,7 +231,7 @@ foreach inst $hold_cells {
   if {$class eq "mixed"} {
     dict incr mixes [join $kinds +]
   }
-  dict incr counts $class
+  dict set counts $class $source [expr {[dict get $counts $class $source] + 1}]
   dict set areas $class [expr {[dict get $areas $class] + [hold_cells_area $inst]}]
   dict incr masters "$class [[$inst getMaster] getName]"
 
@@ -260,18 +264,27 @@ if {[llength $unreached] > 0} {
 # report
 set total [llength $hold_cells]
 set total_area [expr [join [dict values $areas] +]]
+set source_totals [dict create repair 0 eco 0]
+foreach entry $hold_cells {
+  dict incr source_totals [lindex $entry 1]
+}
 set lines {}
 lappend lines "design    $design_file"
 lappend lines [format "cells     %d, %.1f um2 (macros, fill and taps left out)" $cells $cell_area]
 lappend lines [format "hold      %d buffers, %.1f um2, %.1f%% of the cells and %.1f%% of their area" \
   $total $total_area [expr {100.0 * $total / $cells}] [expr {100.0 * $total_area / $cell_area}]]
+lappend lines [format "          %d from the flow's hold repair (holdN), %d delay cells from the ECO (eco_holdN)" \
+  [dict get $source_totals repair] [dict get $source_totals eco]]
 lappend lines ""
-lappend lines [format "%-14s %8s %7s %10s" class buffers share "area um2"]
+lappend lines [format "%-14s %8s %7s %7s %7s %10s" class buffers repair eco share "area um2"]
 foreach name $class_names {
-  lappend lines [format "%-14s %8d %6.1f%% %10.1f" $name [dict get $counts $name] \
-    [expr {100.0 * [dict get $counts $name] / $total}] [dict get $areas $name]]
+  set repair [dict get $counts $name repair]
+  set eco [dict get $counts $name eco]
+  lappend lines [format "%-14s %8d %7d %7d %6.1f%% %10.1f" $name [expr {$repair + $eco}] $repair $eco \
+    [expr {100.0 * ($repair + $eco) / $total}] [dict get $areas $name]]
 }
-lappend lines [format "%-14s %8d %6.1f%% %10.1f" total $total 100.0 $total_area]
+lappend lines [format "%-14s %8d %7d %7d %6.1f%% %10.1f" total $total [dict get $source_totals repair] \
+  [dict get $source_totals eco] 100.0 $total_area]
 if {[dict size $mixes] > 0} {
   lappend lines ""
   lappend lines "mixed buffers by the endpoint kinds that they reach"
