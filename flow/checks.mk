@@ -29,23 +29,52 @@ early: $(PLACED_DEF)
 check-floorplan: $(PLACED_DEF)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_3_check_floorplan \
 	  FLOORPLAN_CHECK_DESIGN=$(CURDIR)/$(PLACED_DEF) FLOORPLAN_CHECK_CONFIG="$(addprefix $(CURDIR)/,$(FLOORPLAN_CONFIGS))" \
-	  FLOORPLAN_CHECK_CHAINS=$(CURDIR)/$(FLOW_WORK)/scan_chains.txt
+	  FLOORPLAN_CHECK_CHAINS=$(CURDIR)/$(FLOW_WORK)/scan_chains.txt FLOORPLAN_CHECK_STAGE=placed
 
-# the same targets on the final layout: utilization, macros, pins, layers, SLVT share and chains
+# Port buffers that stand more than 4 um beyond the nearest row to their pins in the final layouts,
+# listed by level, so that the floorplan check fails on any other. Each is one of three kinds: a scan
+# pair over the north macro row, whose buffers detailed placement found no free site for within 7 to
+# 16 um of the row below; a repair buffer that took the port net from its port buffer (rebuffer,
+# load_slew); a hold buffer that hold repair put between the pin and its port buffer, beside the loads.
+# The block's layout is that of release 1.1 and stays as it is.
+ifeq ($(LEVEL),brenta_era)
+PORT_BUFFER_MISSES ?= scan_in[46] scan_out[46] scan_in[47] scan_out[47] scan_in[48] scan_out[48] scan_in[49] \
+                      scan_out[49] scan_in[8] scan_in[13] scan_in[53] ing_data[400] ing_data[482]
+else
+PORT_BUFFER_MISSES ?= scan_in[52] scan_out[50] scan_out[51] scan_out[52] scan_in[53] scan_out[53] scan_in[13] \
+                      scan_in[69] ing_data[202]
+endif
+
+# the same targets on the final layout: utilization, macros, pins, layers, SLVT share, chains and port
+# buffers
 final-floorplan:
 	@test -f $(FINAL_DEF) || { echo "final-floorplan: no final DEF, run make finish" >&2; exit 1; }
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=6_check_floorplan \
 	  FLOORPLAN_CHECK_DESIGN=$(CURDIR)/$(FINAL_DEF) FLOORPLAN_CHECK_CONFIG="$(addprefix $(CURDIR)/,$(FLOORPLAN_CONFIGS))" \
-	  FLOORPLAN_CHECK_CHAINS=$(CURDIR)/$(FLOW_WORK)/scan_chains.txt
+	  FLOORPLAN_CHECK_CHAINS=$(CURDIR)/$(FLOW_WORK)/scan_chains.txt FLOORPLAN_CHECK_PORT_MISSES="$(PORT_BUFFER_MISSES)"
 
-# the same check must fail on a macro turned R180 and a pin on the south edge
+# The same check must fail on a macro turned R180 and a pin on the south edge, and on a port buffer
+# 20 um from its pin for that buffer alone, with the buffer at its pin passing.
+FLOORPLAN_CASES = tests/cases/floorplan
+FLOORPLAN_CASES_OUT = $(LEVEL_BUILD)/test/floorplan
+
+floorplan_case = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=test_check_floorplan_$(1) \
+  FLOORPLAN_CHECK_DESIGN=$(CURDIR)/$(FLOORPLAN_CASES)/$(1).def FLOORPLAN_CHECK_CONFIG=$(CURDIR)/$(FLOORPLAN_CASES)/flow_settings.mk \
+  FLOORPLAN_CHECK_CHAINS=$(CURDIR)/$(FLOORPLAN_CASES)/scan_chains.txt > $(FLOORPLAN_CASES_OUT)/$(1).log 2>&1; \
+  test $$? -ne 0 || { echo "the floorplan check passed $(FLOORPLAN_CASES)/$(1).def" >&2; exit 1; }
+
 test-check-floorplan: $(PLATFORM_STAMPS)/platform.done
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=test_check_floorplan \
-	  FLOORPLAN_CHECK_DESIGN=$(CURDIR)/tests/cases/floorplan/macro_r180_pin_south.def \
-	  FLOORPLAN_CHECK_CONFIG=$(CURDIR)/tests/cases/floorplan/flow_settings.mk \
-	  FLOORPLAN_CHECK_CHAINS=$(CURDIR)/tests/cases/floorplan/scan_chains.txt; \
-	  test $$? -ne 0 || { echo "the floorplan check passed a bad floorplan" >&2; exit 1; }
-	@echo "the floorplan check rejects tests/cases/floorplan/macro_r180_pin_south.def"
+	@mkdir -p $(FLOORPLAN_CASES_OUT)
+	$(call floorplan_case,macro_r180_pin_south)
+	@grep -q '^FAIL  orientation .*is R180' $(FLOORPLAN_CASES_OUT)/macro_r180_pin_south.log && \
+	  grep -q '^FAIL  pins .*scan_in\[0\] on south' $(FLOORPLAN_CASES_OUT)/macro_r180_pin_south.log || \
+	  { echo "the floorplan check failed $(FLOORPLAN_CASES)/macro_r180_pin_south.def for another reason" >&2; exit 1; }
+	@echo "the floorplan check rejects $(FLOORPLAN_CASES)/macro_r180_pin_south.def"
+	$(call floorplan_case,port_buffer_moved)
+	@grep '^FAIL  port_buffers' $(FLOORPLAN_CASES_OUT)/port_buffer_moved.log
+	@grep -q '^FAIL  port_buffers  1 of 2 buffers .*pcs_valid (output1696) 21\.' $(FLOORPLAN_CASES_OUT)/port_buffer_moved.log || \
+	  { echo "the floorplan check failed $(FLOORPLAN_CASES)/port_buffer_moved.def for another reason" >&2; exit 1; }
+	@echo "the floorplan check rejects $(FLOORPLAN_CASES)/port_buffer_moved.def"
 
 # CI runs its steps in three lanes that share no files. The placed lane writes the DEF in its gpl step
 # and then starts early beside its other steps. Early is told that the DEF is current (-o), so that it

@@ -326,6 +326,84 @@ report pins [expr {$faults eq {}}] [expr {$faults eq {} ? \
   "west [dict get $counts west] (M4, M6), east [dict get $counts east] (M4, M6), north [dict get $counts north] (M5), south 0" : \
   "[llength $faults] misplaced: [join [lrange $faults 0 9] {; }]"}]
 
+# port buffers at their pins
+# The only cell on a signal port's net is its port buffer. It must stand within 4 um of the nearest
+# row to its pin, measured from pin centre to cell edge: 4 um of port net is about the 3 ps that the
+# timing views are held to at SS, and it leaves room for a buffer that its neighbours or a resize slid
+# a few sites along its row. A pin over a macro row is measured from the row below it. Global placement
+# leaves the buffers near their logic, and the resize step moves them to their pins, so a placed DEF is
+# not checked.
+proc box_distance {x y box} {
+  lassign $box x1 y1 x2 y2
+  expr {max(0, $x1 - $x, $x - $x2) + max(0, $y1 - $y, $y - $y2)}
+}
+
+if {[setting FLOORPLAN_CHECK_STAGE final] eq "placed"} {
+  puts [format "SKIP  %-13s %s" port_buffers "a placed DEF, whose port buffers are not yet at their pins"]
+} else {
+  set misses [setting FLOORPLAN_CHECK_PORT_MISSES ""]
+  set row_boxes {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set buffers {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1 ||
+        [llength [$net getBTerms]] != 1 || [$bterm getBPins] eq {}} {
+      continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    foreach row $row_boxes {
+      set distance [box_distance $x $y $row]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    set cell [$inst getBBox]
+    set distance [box_distance $x $y [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]]
+    lappend buffers [list [expr {$distance - $nearest}] [$bterm getName] [$inst getName] $distance]
+  }
+  set faults {}
+  set known {}
+  set worst none
+  foreach buffer [lsort -integer -decreasing -index 0 $buffers] {
+    lassign $buffer beyond port inst distance
+    set entry "$port ($inst) [microns $distance] um from its pin, [microns $beyond] beyond the nearest row"
+    if {$worst eq "none" && $port ni $misses} {
+      set worst $entry
+    }
+    if {$beyond <= round(4.0 * $dbu)} {
+      continue
+    }
+    if {$port in $misses} {
+      lappend known $entry
+    } else {
+      lappend faults $entry
+    }
+  }
+  if {$known ne {}} {
+    puts "      [llength $known] listed misses: [join $known {; }]"
+  }
+  if {$buffers eq {}} {
+    report port_buffers 0 "no port buffers found"
+  } elseif {$faults eq {}} {
+    report port_buffers 1 "[expr {[llength $buffers] - [llength $known]}] of [llength $buffers] buffers within 4 um of\
+      the nearest row to their pins, [llength $known] listed misses beyond it; worst of the others $worst"
+  } else {
+    report port_buffers 0 "[llength $faults] of [llength $buffers] buffers more than 4 um beyond the nearest row\
+      to their pins, worst first: [join [lrange $faults 0 9] {; }]"
+  }
+}
+
 # routing layers
 set faults {}
 if {[catch {
