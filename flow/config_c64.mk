@@ -20,7 +20,8 @@ export CORE_AREA = 1.026 1.080 320.922 201.150
 export PLACE_DENSITY = 0.45
 
 # routing
-# At 0.45 seven of the eleven edges over the derated capacity lie at the pin edges of the macros
-# (M4 pin access, 6 tracks against 7), and one lies in the centre. Each is one track over, with free
-# tracks under the derating, so detailed routing starts with up to twelve.
-export ROUTE_MAX_OVERFLOW = 12
+# At 0.45 the global route leaves 8 edges a track over the derated capacity (route-c64-4), five of them
+# along the M4 pins of one south-row macro (7 tracks against 6) and three in the logic, each with free
+# tracks under the derating.
+# The bound keeps the block's margin of two edges over what its global route reaches (3 against 5).
+export ROUTE_MAX_OVERFLOW = 10

@@ -118,6 +118,12 @@ VIEW_COMPARE_OUTPUTS = core_clk:ing_ready core_clk:ing_afull[0] core_clk:ing_afu
   core_clk:scan_out[1] core_clk:scan_out[63] ring_clk:ring_out_valid ring_clk:ring_out_data[0] \
   ring_clk:ring_out_data[63] ring_clk:scan_out[0]
 
+# the derivative's upper channels and its six extra chains
+ifeq ($(LEVEL),brenta_era_c64)
+VIEW_COMPARE_INPUTS += core_clk:scan_in[69]
+VIEW_COMPARE_OUTPUTS += core_clk:ing_afull[63] core_clk:scan_out[69]
+endif
+
 # 11.52 fF is a load index of every clock-to-output table, so no interpolation enters the comparison.
 VIEW_COMPARE_LOAD = 11.52
 # Port buffers stand at their pins, and the 1 to 3 um of port net beyond them, which the clock-to-output
