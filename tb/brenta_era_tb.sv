@@ -119,6 +119,7 @@ module brenta_era_tb;
     logic [511:0] data;
     bit directed;
     bit orphan;
+    bit late;
     longint at;
   } beat_t;
 
@@ -222,6 +223,22 @@ module brenta_era_tb;
   bit isolated [MAX_CHANNELS];
   int below_run [MAX_CHANNELS];
   int held_below;
+
+  // late source
+  bit late_on;
+  int late_order [MAX_CHANNELS];
+  int late_count;
+  int late_next;
+  longint late_idle_until;
+  bit late_paused;
+  int late_rows [MAX_CHANNELS];
+  longint late_taken [MAX_CHANNELS][$];
+  longint late_rise [MAX_CHANNELS];
+  int late_level [MAX_CHANNELS];
+  longint pool_low_from;
+  int late_below;
+  bit late_held_off [MAX_CHANNELS];
+  int late_latest;
 
   bit ready_now;
   logic [63:0] unused_afull;
@@ -556,6 +573,42 @@ module brenta_era_tb;
     end
   endfunction
 
+  // late source rows
+  // The count at which a bit rises is kept only where the row bounds make the rule that raised it sure.
+  function automatic void watch_late();
+    int guarantee;
+    int sum_low;
+    int sum_high;
+    int c;
+    guarantee = registers.guarantee();
+    sum_low = 0;
+    sum_high = 0;
+    for (int k = 0; k < channel_count; k++) begin
+      sum_low += queues.rows_reserved(rows_low[k]);
+      sum_high += queues.rows_reserved(rows_high[k]);
+    end
+    if (pool_low_from < 0 && ROWS - sum_low <= registers.reserve()) begin
+      pool_low_from = cycle;
+    end
+    for (int k = 0; k < late_count; k++) begin
+      c = late_order[k];
+      if (ing_afull[c] && rows_high[c] < guarantee && !late_held_off[c]) begin
+        fail($sformatf("ing_afull[%0d] holds the channel off with at most %0d rows, below its guarantee of %0d", c,
+                       rows_high[c], guarantee));
+        late_held_off[c] = 1;
+        late_below++;
+      end
+      if (ing_afull[c] && late_rows[c] > 0 && late_rise[c] < 0) begin
+        late_rise[c] = cycle;
+        if (ROWS - sum_high > registers.reserve()) begin
+          late_level[c] = registers.share(c) - registers.afull_allowance();
+        end else if (pool_low_from >= 0 && late_taken[c][0] > pool_low_from + 6) begin
+          late_level[c] = guarantee;
+        end
+      end
+    end
+  endfunction
+
   function automatic void observe();
     ready_now = ing_ready;
     for (int k = history_depth; k > 0; k--) begin
@@ -591,6 +644,9 @@ module brenta_era_tb;
     end
     if (core_up()) begin
       check_afull();
+      if (late_on) begin
+        watch_late();
+      end
       if (!ing_ready && cycle > short_write + 16) begin
         fail("ing_ready low with no beat that completes no row");
         short_write = cycle;
@@ -638,11 +694,51 @@ module brenta_era_tb;
     b.error = b.eop ? gen_error[c] : $urandom_range(1);
     b.data = beat_data(c, gen_packet[c], gen_beat[c]);
     b.directed = 0;
+    b.late = 0;
     return b;
   endfunction
 
   function automatic bit may_start_row(int c);
     return !afull_history[1][c];
+  endfunction
+
+  // single-beat packets on each channel of the list in turn, in every cycle that is no breach
+  function automatic beat_t late_offer();
+    beat_t b;
+    int c;
+    int rise_at;
+    b.valid = 0;
+    while (late_next < late_count && (afull_held(late_order[late_next]) ||
+                                      late_rows[late_order[late_next]] >=
+                                      registers.share(late_order[late_next]) + registers.afull_allowance())) begin
+      late_next++;
+      late_idle_until = cycle + late_next % 7;
+      late_paused = 0;
+    end
+    if (late_next >= late_count || cycle < late_idle_until) begin
+      return b;
+    end
+    c = late_order[late_next];
+    rise_at = (pool_low_from >= 0) ? registers.guarantee() : registers.share(c) - registers.afull_allowance();
+
+    // on every other channel the row that raises ing_afull finds the ingress empty
+    if (late_next % 2 == 0 && !late_paused && late_rows[c] + 1 == rise_at) begin
+      late_paused = 1;
+      late_idle_until = cycle + 6;
+      return b;
+    end
+    b.valid = 1;
+    b.channel = c;
+    b.index = 0;
+    b.sop = 1;
+    b.eop = 1;
+    b.empty = $urandom_range(63);
+    b.error = 0;
+    b.data = beat_data(c, 4000 + late_rows[c], 0);
+    b.directed = 0;
+    b.orphan = 0;
+    b.late = 1;
+    return b;
   endfunction
 
   function automatic void choose_offer();
@@ -652,6 +748,10 @@ module brenta_era_tb;
     b.valid = 0;
     offer = b;
     if (!core_up()) begin
+      return;
+    end
+    if (late_on) begin
+      offer = late_offer();
       return;
     end
     if (directed.size() != 0 && directed[0].at <= cycle && (mid_row < 0 || mid_row == directed[0].channel)) begin
@@ -773,6 +873,14 @@ module brenta_era_tb;
       void'(directed.pop_front());
       if (offer.index == 0) begin
         directed_start = cycle;
+      end
+    end else if (offer.late) begin
+      late_rows[c]++;
+      late_taken[c].push_back(cycle);
+      for (int k = 1; k <= 4 && afull_history[k][c]; k++) begin
+        if (k > late_latest) begin
+          late_latest = k;
+        end
       end
     end else if (!offer.orphan) begin
       gen_beat[c]++;
@@ -3035,6 +3143,163 @@ module brenta_era_tb;
     check_counters();
   endtask
 
+  // late: single-beat packets from a source as late as the breach rule allows, with the pool at its reserve
+
+  task automatic test_late();
+    int held [MAX_CHANNELS];
+    int gained;
+    int worst;
+    int worst_rule [2];
+    int worst_channel [2];
+    int rule;
+    int spread_count [8];
+    int sent;
+    int lost;
+    int total;
+    int short_count;
+    longint start;
+    string account;
+    logic [31:0] value;
+
+    drain();
+    quiet();
+    note($sformatf("guarantee %0d, reserve %0d, share %0d, allowance %0d, breach window %0d cycles",
+                   registers.guarantee(), registers.reserve(), registers.share(0), registers.afull_allowance(),
+                   registers.breach_cycles()));
+    reg_write(ADDR_DROP_BREACH, 32'd0);
+    fc_target = '0;
+    fc_all_pages(fc_target, cycle + 1);
+    run(12);
+
+    // from the top channel down; the first channels fill to their share until the pool is at its reserve
+    late_count = channel_count;
+    for (int k = 0; k < channel_count; k++) begin
+      late_order[k] = channel_count - 1 - k;
+      late_rows[k] = 0;
+      late_taken[k].delete();
+      late_rise[k] = -1;
+      late_level[k] = -1;
+      late_held_off[k] = 0;
+    end
+    late_latest = 0;
+    late_next = 0;
+    late_idle_until = 0;
+    late_paused = 0;
+    pool_low_from = -1;
+    late_below = 0;
+    late_on = 1;
+    start = cycle;
+    while (late_next < late_count && cycle < start + 4000) begin
+      step();
+    end
+    run(20);
+    late_on = 0;
+    if (late_next < late_count) begin
+      fail($sformatf("the late source reached only %0d of %0d channels", late_next, late_count));
+    end
+    if (pool_low_from < 0) begin
+      fail("the unreserved free rows never came down to the reserve");
+    end
+    if (late_latest != registers.breach_cycles() - 1) begin
+      fail($sformatf("the late source started rows after at most %0d cycles of ing_afull high, not %0d", late_latest,
+                     registers.breach_cycles() - 1));
+    end
+
+    // nothing counted as a breach, and every channel holds every row it was sent
+    reg_read(ADDR_DROP_BREACH, value);
+    if (value != 0) begin
+      fail($sformatf("DROP_BREACH counts %0d beats of a source that keeps the breach rule", value));
+      registers.counter[COUNT_DROP_BREACH] = value;
+    end
+    lost = 0;
+    sent = 0;
+    total = 0;
+    short_count = 0;
+    account = "";
+    for (int k = 0; k < late_count; k++) begin
+      int c;
+      logic [31:0] status;
+      c = late_order[k];
+      reg_read(ADDR_CH_STATUS + 16'(c), status);
+      held[c] = status[8:0];
+      sent += late_rows[c];
+      total += held[c];
+      if (held[c] != late_rows[c]) begin
+        account = {account, $sformatf(" %0d:%0d/%0d", c, held[c], late_rows[c])};
+        lost += late_rows[c] - held[c];
+        short_count += held[c] < registers.guarantee();
+      end
+    end
+    if (lost != 0) begin
+      fail($sformatf("rows held of rows sent, where they differ (channel:held/sent):%s", account));
+    end
+    note($sformatf("%0d single-beat packets on %0d channels, pool at its reserve from cycle %0d", sent, late_count,
+                   pool_low_from));
+    note($sformatf("rows started with ing_afull high in up to %0d cycles before, %0d rows held of %0d", late_latest,
+                   total, ROWS));
+    note($sformatf("%0d channels held off below their guarantee, %0d rows lost, %0d channels left below it",
+                   late_below, lost, short_count));
+    note($sformatf("%0d beats counted in DROP_BREACH", value));
+
+    // rows held beyond the count at which each bit rose
+    worst = -1;
+    worst_rule = '{-1, -1};
+    worst_channel = '{-1, -1};
+    spread_count = '{default: 0};
+    for (int k = 0; k < late_count; k++) begin
+      int c;
+      c = late_order[k];
+      if (late_rise[c] < 0) begin
+        fail($sformatf("ing_afull[%0d] did not rise after %0d rows sent", c, late_rows[c]));
+        continue;
+      end
+      if (late_level[c] < 0) begin
+        continue;
+      end
+      gained = held[c] - late_level[c];
+      spread_count[(gained < 0) ? 0 : (gained > 7) ? 7 : gained]++;
+      rule = late_level[c] == registers.guarantee();
+      if (gained > worst_rule[rule]) begin
+        worst_rule[rule] = gained;
+        worst_channel[rule] = c;
+      end
+      if (gained > worst) begin
+        worst = gained;
+      end
+    end
+    note($sformatf("most rows after ing_afull rose: %0d by the share rule, %0d by the pool rule", worst_rule[0],
+                   worst_rule[1]));
+    account = "";
+    foreach (spread_count[i]) begin
+      account = {account, $sformatf(" %0d", spread_count[i])};
+    end
+    note($sformatf("channels with 0 to 7 rows after ing_afull rose:%s", account));
+    foreach (worst_channel[r]) begin
+      int c;
+      c = worst_channel[r];
+      if (c < 0) begin
+        continue;
+      end
+      account = "";
+      foreach (late_taken[c][i]) begin
+        account = {account, $sformatf(" %0d", late_taken[c][i] - late_rise[c])};
+      end
+      note($sformatf("channel %0d: %0d rows, ing_afull rose in cycle %0d at %0d rows; beats taken in cycles%s",
+                     c, held[c], late_rise[c], late_level[c], account));
+    end
+    $display("FIGURE late_rows_after_afull %0d", worst);
+
+    // the model still expects the lost beats, so a drain would only time out
+    if (lost != 0) begin
+      return;
+    end
+    check_pool();
+    fc_target = '1;
+    fc_all_pages(fc_target, cycle + 1);
+    drain();
+    check_counters();
+  endtask
+
   // upper channels: registers, calendar mapping and pacing of the top sixteen channels
 
   task automatic test_upper();
@@ -3178,6 +3443,8 @@ module brenta_era_tb;
   // start-up
 
   initial begin
+    int first;
+
     // loop bounds are variables so that the simulator does not unroll them
     entry_count = ENTRIES;
     slot_count = 8;
@@ -3261,6 +3528,8 @@ module brenta_era_tb;
     status_watch = 0;
     share_watch = 0;
     held_below = 0;
+    late_on = 0;
+    late_count = 0;
     for (int k = 0; k < 5; k++) begin
       afull_history[k] = '1;
     end
@@ -3313,7 +3582,19 @@ module brenta_era_tb;
     wait_ring_served();
     read_channels();
 
-    case (test)
+    // a run may name several tests, separated by commas, which follow one another
+    first = 0;
+    for (int i = 0; i <= test.len(); i++) begin
+      if (i == test.len() || test[i] == ",") begin
+        run_test(test.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+    finish_run();
+  end
+
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "latency": test_latency();
       "xoff": test_xoff();
@@ -3329,10 +3610,10 @@ module brenta_era_tb;
       "isolation": test_isolation();
       "bound": test_bound();
       "upper": test_upper();
-      default: fail($sformatf("unknown test %s", test));
+      "late": test_late();
+      default: fail($sformatf("unknown test %s", name));
     endcase
-    finish_run();
-  end
+  endtask
 
   // watchdog
   initial begin
