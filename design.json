@@ -65,7 +65,8 @@
       "+test=resets",
       "+test=malformed",
       "+test=ring",
-      "+test=single"
+      "+test=single",
+      "+test=late"
     ]
   },
   "spec": "doc/specification.rst",

@@ -65,7 +65,8 @@
       "+test=calendar",
       "+test=bursts",
       "+test=resets",
-      "+test=malformed"
+      "+test=malformed",
+      "+test=late"
     ],
     "defines": {
       "BRENTA_ERA_C64": "1"
