@@ -125,8 +125,9 @@ model has not changed them in the 8 cycles before the request.
 Runs
 ----
 
-Each run is selected with ``+test=NAME``. Together the twelve runs simulate
-about 185,000 core cycles and take about 20 s on one core.
+Each run is selected with ``+test=NAME``, and a list of names separated by
+commas runs them one after another. Together the thirteen runs simulate
+about 190,000 core cycles and take about 20 s on one core.
 
 .. list-table::
    :header-rows: 1
@@ -255,6 +256,22 @@ about 185,000 core cycles and take about 20 s on one core.
        late
      - payload at least 394 Gb/s; no foreign, repeated or lost data
      - cases 5, 1 and 2
+   * - ``late``
+     - single-beat packets on every channel at XOFF, the channels filled in
+       turn from the top one down, each until ``share + A`` rows or until the
+       next row would be a breach; the source starts a row as late as the
+       breach window allows (``ing_afull`` high in up to three cycles before
+       at 48 channels, in none at 64); the first channels fill to their share,
+       so that the unreserved free rows come down to ``POOL_CFG.reserve`` and
+       the later channels are held at their guarantee; on every other channel
+       the row that raises ``ing_afull`` finds the ingress empty
+     - every row sent is held (``CH_STATUS`` rows), ``DROP_BREACH`` stays 0;
+       no ``ing_afull`` high on a channel whose upper row bound is below its
+       guarantee; the source reaches the latest row start of the window;
+       ``FIGURE late_rows_after_afull``, the most rows a channel holds beyond
+       the count at which the share rule or the pool rule raises its
+       ``ing_afull``, printed for each rule
+     - late source, single-beat packets
 
 Second design review cases
 --------------------------
@@ -298,7 +315,7 @@ share is 8 rows. The model takes all of these from the channel count. The
 scan ports are 70 bits wide, and the testbench drives random data on them as
 at 48 channels.
 
-Its twelve runs are listed in ``designs/brenta_era_c64.json``. Nine of them
+Its thirteen runs are listed in ``designs/brenta_era_c64.json``. Ten of them
 are the block's runs of the same names, unchanged, at 64 channels. The
 block's ``pool``, ``single`` and ``ring`` runs give way to three runs of the
 derivative's own, which keep their checks:
@@ -349,7 +366,7 @@ derivative's own, which keep their checks:
        least ``rate * T - allowance - 2 * BurstMax`` and held to the bucket
        bound, its credit bit clear once paid back
 
-The three figures at both channel counts, from the runs of the tables:
+The four figures at both channel counts, from the runs of the tables:
 
 .. list-table::
    :header-rows: 1
@@ -370,6 +387,63 @@ The three figures at both channel counts, from the runs of the tables:
      - at most 9
      - 4
      - 5
+   * - ``late_rows_after_afull`` (``late``)
+     - none in the run; A is 3 and 2
+     - 4
+     - 2
+
+The ``late`` run fails at 48 channels (run bench-late-1). Single-beat packets
+let a source that keeps the four-cycle breach window add four rows after the
+row that raises ``ing_afull``, not the three of A. Channel 47 takes its 7th
+row in cycle 330, ``ing_afull[47]`` is high from cycle 332, and the source
+still starts rows in cycles 331, 332, 333 and 335, ending at 11 rows against
+a share of 10. In all, 14 channels take four rows beyond the count and 31
+take three. A channel held at its guarantee of 2 that takes four rows uses
+one row that ``guarantee + A`` did not reserve. The reserve of 8 rows is used
+up, the pool holds all 256 rows, and
+channels 1 and 0, below their guarantee and with ``ing_afull`` low, lose 5
+and 13 single-beat packets, which ``DROP_BREACH`` counts as 18 breaches::
+
+   BENCH FAIL cycle 1084: DROP_BREACH counts 18 beats of a source that keeps the breach rule
+   BENCH FAIL cycle 4350: rows held of rows sent, where they differ (channel:held/sent): 1:2/7 0:0/13
+   [4350] rows started with ing_afull high in up to 3 cycles before, 256 rows held of 256
+   FIGURE late_rows_after_afull 4
+
+The run is listed as a miss at 48 channels. At 64 channels the source never
+starts a row after a cycle of ``ing_afull`` high, a channel holds at most 2
+rows beyond the count (A), and the run passes with no row lost and
+``DROP_BREACH`` at 0 (run bench-c64-late-1).
+
+Each check of the ``late`` run was seen to fail once on scratch copies in the
+build folder, built and run as under Running with ``+test=late``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - first line printed
+   * - no row lost, ``DROP_BREACH`` at 0
+     - 64 channels, ``row_allowed_q`` of ``era_queues`` taken from
+       ``afull_q`` instead of ``afull_d1_q``, so that a row is refused one
+       cycle early
+     - ``DROP_BREACH counts 64 beats of a source that keeps the breach
+       rule``, then ``rows held of rows sent, where they differ
+       (channel:held/sent): 63:8/9 62:8/9 ...``
+   * - no channel held off below its guarantee
+     - 64 channels, ``afull_next`` of ``era_queues`` without
+       ``guarantee_met`` under the pool rule
+     - ``ing_afull[53] holds the channel off with at most 0 rows, below its
+       guarantee of 1``
+   * - latest row start of the window
+     - 48 channels, the late source stopping a channel after one cycle of
+       ``ing_afull`` high
+     - ``the late source started rows after at most 0 cycles of ing_afull
+       high, not 3``
+   * - the source itself
+     - 64 channels, the late source stopping a channel only after two cycles
+       of ``ing_afull`` high
+     - ``bench: first beat of a packet on channel 63 breaches ing_afull``
 
 The ``isolation`` run fails. One channel alone with 128-byte packets reaches
 387.1 Gb/s at 64 channels, against 409.8 Gb/s at 48. With a share of 8
