@@ -193,6 +193,8 @@ Records:
 * :doc:`bench-c64-share-1`: the share that a lone channel needs at 64
   channels (9 rows against the reset value of 8)
 * :doc:`signoff-c64-1`: the first whole sign-off of the derivative
+* :doc:`bench-late-1`: a late source with single-beat packets, four rows
+  after ``ing_afull`` at 48 channels (a miss) and two at 64
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
 --record``), from signoff-4 for 1.0 and from signoff-7 for 1.1, and its
