@@ -255,10 +255,32 @@ is at most 256. Software that raises the guarantee must keep to this bound.
      - 48 x 5 + 8 = 248
      - 64 x 3 + 8 = 200
 
-At 64 channels the breach rule is the source's rule itself, and a source that
-keeps it adds at most two rows to a channel after its ``ing_afull`` bit rises.
-At 48 channels a source that keeps the rule adds at most two rows as well, and
-the breach rule tolerates a later reaction.
+A row-starting beat that transfers in cycle t is counted in cycle t+1, and the
+share rule raises ``ing_afull`` at the pins in cycle t+2. A source that keeps
+the rule can still start rows in cycles t+1 and t+2, so it adds at most two
+rows to a channel after the row that raised the bit, at either size. At 64
+channels the breach rule is the source's rule itself. In the ``late`` run
+(bench-c64-late-1), single-beat packets on every channel from a source that
+keeps the rule exactly, with the pool at its reserve, add at most two rows
+after a bit rises, lose no beat and hold off no channel below its guarantee.
+
+At 48 channels the breach rule tolerates a source that starts rows until the
+bit has been high for three cycles, up to cycle t+5. With packets of two beats
+or more each row takes two cycles at the pins, and fewer rows fit in that
+window. Single-beat packets are the worst case. The ingress takes
+them in consecutive cycles while its input and skid registers have room, and
+then one every two cycles, so a late source adds up to four rows (for example
+in cycles t+1, t+2, t+3 and t+5), one more than the allowance. The extra row
+comes from the unreserved rows. When many channels do this while the
+unreserved rows are at the reserve, the reserve is used up and the pool runs
+out of rows. Beats of channels below their guarantee are then dropped, and
+counted in ``DROP_BREACH``, although their source kept the rule. The ``late``
+run shows it (bench-late-1): with the bit high in up to three cycles before a
+row starts, channels take up to four rows after the bit rises, and channels 0
+and 1 lose 18 single-beat packets. This is a known defect of the 48-channel
+block, which is kept as released in 1.1. A source that feeds it single-beat
+packets must keep the rule above and not rely on the tolerance of the breach
+rule.
 
 Errors at the input, each counted in its own counter:
 

@@ -179,9 +179,13 @@ against the new level, which gives the same count and keeps the bin update
 off the path to the pool rule.
 
 The allowance covers the rows that reach a channel after its ``ing_afull``
-rises. The ingress takes at most one new row in two cycles, and a source that
-follows ``ing_afull`` within the four cycles of the breach rule adds up to
-three rows to the channel. A channel that reaches its guarantee while the pool
+rises. A source that keeps the rule adds up to two rows. One that follows
+``ing_afull`` within the four cycles of the breach rule adds more. With
+single-beat packets, which the ingress takes in consecutive cycles while its
+input and skid registers have room, it adds up to four rows, one more than
+the allowance.
+That case is a known defect of the 48-channel block, described with the
+almost-full loop in the interface specification. A channel that reaches its guarantee while the pool
 is low has ``ing_afull`` from the next cycle, and the rows still on their way
 come out of its own reservation. The same holds for a channel that refills
 through its guarantee while other channels hold many rows at XOFF, so every
