@@ -63,10 +63,9 @@
       "+test=calendar",
       "+test=bursts",
       "+test=resets",
-      "+test=malformed",
+      "+test=malformed,late",
       "+test=ring",
-      "+test=single",
-      "+test=late"
+      "+test=single"
     ]
   },
   "spec": "doc/specification.rst",

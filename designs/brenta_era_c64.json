@@ -65,8 +65,7 @@
       "+test=calendar",
       "+test=bursts",
       "+test=resets",
-      "+test=malformed",
-      "+test=late"
+      "+test=malformed,late"
     ],
     "defines": {
       "BRENTA_ERA_C64": "1"
