@@ -166,6 +166,9 @@ from place-c64-1 on. The columns are those of the table above.
    signoff-c64-2  2026-12-23  aff1683           sign-off    +91.4     0         +11.0     n/a       0      19,364.7    49.5%        0.7%
                                                 (SIGNOFF
                                                 OPEN)
+   route-c64-4    2026-12-23  e40bc05           finish      +45.0     0         +10.0     8         0      19,326.6    49.4%        1.0%
+   eco-c64-3      2026-12-23  e40bc05           post-route  +70.9     0         +10.0     8         0      19,334.5    49.4%        1.0%
+                                                ECO
    =============  ==========  ================  ==========  ========  ========  ========  ========  =====  ==========  ===========  ======
 
 place-c64-1, grt-c64-1, grt-c64-2 and route-c64-1 were built from the
@@ -195,6 +198,9 @@ Records:
 * :doc:`signoff-c64-1`: the first whole sign-off of the derivative
 * :doc:`bench-late-1`: a late source with single-beat packets, four rows
   after ``ing_afull`` at 48 channels (a miss) and two at 64
+* :doc:`route-c64-4`: the derivative at a reset share of 9 with its port
+  buffers kept at their pins, and its ECO stage (eco-c64-3), 135 delay
+  cells in one round; both levels' timing views pass their comparison
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
 --record``), from signoff-4 for 1.0 and from signoff-7 for 1.1, and its
