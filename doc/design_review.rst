@@ -7,7 +7,7 @@ listed below with its fix and the bench run or flow run that covers it. Runs
 are named by the bench's ``+test`` argument. The second review's cases are
 numbered S1 to S6. The review of the post-route timing ECO of release 1.1
 gave E1 to E7, which are covered by layout and sign-off runs. The review of
-the 64-channel derivative's plan gave D1 to D5.
+the 64-channel derivative's plan gave D1 to D5, and its closure D6 to D8.
 
 .. list-table::
    :header-rows: 1
@@ -250,9 +250,7 @@ the 64-channel derivative's plan gave D1 to D5.
        and the ingress latency stays at 9 cycles.
      - ``bound`` at 64 channels (every channel filled at the reset values,
        breaches one to four cycles late against the window); ``isolation``
-       at 64 channels, whose share checks pass and whose single-channel
-       throughput check fails (387.1 Gb/s, listed as open); ``latency`` at
-       64 channels (9 cycles)
+       at 64 channels (D6); ``latency`` at 64 channels (9 cycles)
    * - D2
      - ``make signoff`` signed only the block and CI ran only the
        derivative's bench, so a shared floorplan hook could put the
@@ -260,11 +258,12 @@ the 64-channel derivative's plan gave D1 to D5.
      - serious
      - CI synthesizes and places the derivative in its own lane, with
        sign-off's early run and the floorplan and scan check on it.
-       ``LEVEL=brenta_era_c64`` makes ``make signoff`` sign the derivative;
-       the default keeps signing the block until the derivative reads
-       ``SIGNOFF PASS``, and then signs both.
+       ``make signoff`` builds and signs both levels side by side, each
+       with its own log, and passes only when both do;
+       ``LEVEL=brenta_era_c64`` or ``LEVEL=brenta_era`` signs one.
      - CI steps ``c64-gpl``, ``c64-early``, ``c64-check-floorplan`` and
-       ``c64-function``; the release run of both levels is open
+       ``c64-function``; the release run of release 1.2 (Releases and
+       status)
    * - D3
      - The ECO stage's floors were 1.0's: a derivative routed at less than
        +62 ps of setup at SS would have every delay cell refused.
@@ -289,3 +288,41 @@ the 64-channel derivative's plan gave D1 to D5.
      - The locked setting is 100,000 and sign-off's bar 150,000
        synthesized cells.
      - synth-c64-1 (105,315 cells) and signoff-c64-1 (``size``)
+   * - D6
+     - A lone channel at 64 channels reached 387.1 Gb/s against the port's
+       394 in ``isolation``: at the reset share of 8 rows its ``ing_afull``
+       rises at 6 rows held, and the output drains the channel while the
+       loop turns round.
+     - serious
+     - The reset share is derived from the loop: a lone channel at the line
+       rate must hold 7 rows when its bit may rise, so the share is 7 plus
+       the allowance, 10 at 48 channels (unchanged) and 9 at 64. Selected
+       by ``CHANNELS``; the 48-channel netlist is unchanged.
+     - bench-c64-share-1 (409.8 Gb/s at 9 rows); ``isolation`` at 64
+       channels in sign-off's bench
+   * - D7
+     - With single-beat packets, a source that starts rows as late as the
+       48-channel breach rule allows adds four rows to a channel after its
+       ``ing_afull`` rises, not the three of the allowance. With the pool at
+       its reserve the free rows run out, and channels below their
+       guarantee lose beats, counted as breaches.
+     - serious
+     - At 64 channels the breach rule is the source's rule, and a channel
+       takes at most two rows after its bit rises. At 48 channels the case
+       is a known defect of release 1.1, described in the interface
+       specification and listed as open; its fix is left for a functional
+       ECO release.
+     - ``late`` at both levels (bench-late-1: 4 rows and 18 packets lost at
+       48 channels, a listed miss; 2 rows and none lost at 64)
+   * - D8
+     - A repair after the resize hook moved ``ing_ready``'s output buffer
+       31 um from its pin, so the wire to the pin lay outside the timing
+       view's arcs (up to 14.5 ps at SS).
+     - serious
+     - Detailed placement's site of each port buffer at its pin is kept,
+       and a buffer that a later repair pulls more than 4 um off it goes
+       back. The floorplan check measures every port buffer's distance on
+       the final layout, with the levels' known misses listed.
+     - route-c64-4 (no buffer pulled off, 1,251 of 1,260 at their pins,
+       ``compare-views`` passing at both levels); the floorplan check's test
+       case with a buffer 20 um from its pin
