@@ -143,8 +143,12 @@ rule is judged at the block's pins, so a register stage that the top adds on
 The two levels differ in what the block does with a late reaction. The
 48-channel block counts a row start as a breach only when the bit was high
 in each of the four cycles before it, so a reaction within four cycles is
-tolerated. At 64 channels the breach rule is the source's rule itself, and no late reaction
-is tolerated. A row started in the cycle after the bit is high at the pins is
+tolerated, except with single-beat packets. There a late source adds up to
+four rows to a channel, one more than the allowance, and with the pool at its
+reserve channels below their guarantee lose beats although their source kept
+the rule (bench-late-1). Sources that feed a 48-channel copy single-beat
+packets must therefore keep the rule exactly. At 64 channels the breach rule
+is the source's rule itself, and no late reaction is tolerated. A row started in the cycle after the bit is high at the pins is
 dropped with the rest of its packet, the queued part of the packet is ended
 with an error and ``DROP_BREACH`` counts it. A source or top that was built
 on the block's tolerance must be checked again before it feeds the
