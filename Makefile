@@ -300,7 +300,7 @@ signoff: platform
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  echo "== $$level"; \
-	  grep -E '^(SIGNOFF |own checks: |FAIL )' build/signoff_$$level.log || { echo "signoff: no verdict for $$level"; status=1; }; \
+	  grep -E '^(SIGNOFF |own checks: |FAIL |signoff: )' build/signoff_$$level.log || { echo "signoff: no verdict for $$level"; status=1; }; \
 	done; \
 	echo "signoff: both levels $$(test $$status -eq 0 && echo passed || echo failed)"; \
 	exit $$status
@@ -308,6 +308,9 @@ else
 signoff: $(LAYOUT_DONE)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT) $(SIGNOFF_ARGS) || status=1; \
+	verdict=$$($(PYTHON_EXE) -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+	  build/signoff/$(LEVEL)/report.json 2> /dev/null); \
+	test "$$verdict" = PASS || { echo "signoff: $(LEVEL) reads $${verdict:-no verdict}, not PASS"; status=1; }; \
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=final || status=1; \
 	passed=0; failed=0; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \

@@ -32,7 +32,13 @@ Targets
 ``eco`` (release 1.1) by default or ``base`` for the flow's own layout. Under
 the current sign-off configuration the base layout fails the hold goal of
 +10 ps, so release 1.0 is signed off only at its release commit. Without
-``LEVEL``, ``make signoff`` signs the block at 48 channels only.
+``LEVEL``, ``make signoff`` builds the shared platform copy and then builds
+and signs both levels side by side, each with its own log
+(``build/signoff_brenta_era.log``, ``build/signoff_brenta_era_c64.log``). It
+prints each level's verdict line and own-check count, and passes only when
+both levels read ``SIGNOFF PASS`` and pass every own check.
+``LEVEL=brenta_era`` or ``LEVEL=brenta_era_c64`` signs one level. A verdict
+of ``SIGNOFF OPEN`` fails the target, because sign-off exits 0 on it.
 
 ``SIGNOFF_ARGS`` passes options to the sign-off command, such as ``--record``
 or ``--release``. The command does not take these two together.
