@@ -94,13 +94,17 @@ package era_model_pkg;
         counter[i] = '0;
       end
       for (int c = 0; c < all_channels; c++) begin
-        ch_cfg[c] = {7'd0, 9'(512 / ((channel_count > 0) ? channel_count : MAX_CHANNELS)), 16'h0001};
+        ch_cfg[c] = {7'd0, 9'(share_reset()), 16'h0001};
         ch_rate[c] = 32'hFFFF_0100;
         ch_burst[c] = 32'd2048;
       end
       for (int e = 0; e < ENTRIES; e++) begin
         cal_entry[e] = (e < channel_count) ? 32'(e) : 32'h40;
       end
+    endfunction
+
+    function int share_reset();
+      return (channel_count > 48) ? 9 : 10;
     endfunction
 
     function reg_kind_t kind(logic [15:0] address);
