@@ -1466,6 +1466,254 @@ module brenta_era_tb;
     reg_write(ADDR_CH_CFG + 16'(c), registers.ch_cfg[c] & ~32'h2);
   endtask
 
+  // burst control word of channel c transfers
+  function automatic bit burst_starts(int c);
+    return pcs_ready && register_holds_burst(c);
+  endfunction
+
+  // share writes: ing_afull follows after the same number of edges on every channel
+  task automatic check_config_timing();
+    logic [31:0] value;
+    realtime raised;
+    realtime seen;
+    longint start;
+    int edges;
+    int reference;
+    int reference_channel;
+    int measured;
+    bit level;
+
+    drain();
+    quiet();
+    for (int c = 0; c < channel_count; c++) begin
+      if (registers.share(c) - registers.afull_allowance() <= 2) begin
+        value = registers.ch_cfg[c];
+        value[24:16] = 9'd64;
+        reg_write(ADDR_CH_CFG + 16'(c), value);
+      end
+    end
+    fc_target = '0;
+    fc_all_pages(fc_target, cycle + 1);
+    run(12);
+
+    // two rows on every channel
+    for (int c = 0; c < channel_count; c++) begin
+      push_packet(c, 256, cycle + 1);
+    end
+    while (directed.size() != 0) begin
+      step();
+    end
+    run(40);
+
+    reference = -1;
+    reference_channel = -1;
+    measured = 0;
+    for (int c = 0; c < channel_count; c++) begin
+      for (int k = 0; k < 2; k++) begin
+        level = k == 0;
+        value = registers.ch_cfg[c];
+        value[24:16] = level ? 9'd4 : 9'd64;
+        if (ing_afull[c] == level) begin
+          reg_write(ADDR_CH_CFG + 16'(c), value);
+          continue;
+        end
+        seen = 0;
+        fork
+          reg_write(ADDR_CH_CFG + 16'(c), value);
+          begin
+            start = cycle;
+            while (ing_afull[c] != level && cycle < start + 500) begin
+              step();
+            end
+            seen = $realtime;
+          end
+        join
+        if (ing_afull[c] != level) begin
+          fail($sformatf("ing_afull[%0d] does not follow a share of %0d rows", c, value[24:16]));
+          continue;
+        end
+
+        // the request level rises at the third ring edge after the word is driven
+        raised = ring_request_time + 2.5 * RING_PERIOD;
+        edges = int'($floor(seen / period_ns)) - int'($floor(raised / period_ns));
+        measured++;
+        if (reference < 0) begin
+          reference = edges;
+          reference_channel = c;
+          note($sformatf("CH_CFG write reaches ing_afull %0d core clock edges after the request", edges));
+        end else if (edges != reference) begin
+          fail($sformatf("CH_CFG write of channel %0d acts after %0d core clock edges, %0d for channel %0d", c, edges,
+                         reference, reference_channel));
+        end
+      end
+    end
+    if (measured < channel_count) begin
+      fail($sformatf("only %0d share writes changed ing_afull", measured));
+    end
+    fc_target = '1;
+    fc_all_pages(fc_target, cycle + 1);
+    drain();
+  endtask
+
+  // repacing: credit back at the allowance, on every channel
+  task automatic check_repacing();
+    longint start;
+    int bytes;
+    drain();
+    quiet();
+    bytes = 256 * registers.max_rows();
+    for (int c = 0; c < channel_count; c++) begin
+      if (registers.rate(c) != 16'h0100) begin
+        reg_write(ADDR_CH_RATE + 16'(c), 32'hFFFF_0100);
+      end
+      if (registers.allowance(c) != bytes) begin
+        reg_write(ADDR_CH_BURST + 16'(c), 32'(bytes));
+      end
+      bucket_cap[c] = 256 * longint'(bytes + 128 * registers.max_rows()) + 256 * (1 + (32 + registers.tick() - 1) /
+                      registers.tick());
+      pace_check[c] = 1;
+      reg_write(ADDR_CH_CFG + 16'(c), registers.ch_cfg[c] | 32'h2);
+
+      // a packet of the allowance leaves no credit
+      push_packet(c, bytes, cycle + 1);
+      drain();
+      unpace(c);
+      pace_check[c] = 1;
+      reg_write(ADDR_CH_CFG + 16'(c), registers.ch_cfg[c] | 32'h2);
+      push_packet(c, bytes, cycle + 1);
+      start = cycle;
+      while ((directed.size() != 0 || !queues.empty(c)) && cycle < start + 200) begin
+        step();
+      end
+      if (!queues.empty(c)) begin
+        fail($sformatf("channel %0d paced again holds back a packet of its allowance", c));
+      end
+      drain();
+      unpace(c);
+    end
+  endtask
+
+  // guarantee edge: below its guarantee, ing_afull low with the pool at the reserve
+  task automatic check_guarantee_edge();
+    logic [31:0] saved;
+    longint start;
+    int reserve;
+    int reported;
+
+    drain();
+    quiet();
+    saved = registers.read(ADDR_POOL_CFG);
+    reserve = ROWS - channel_count * (2 + registers.afull_allowance());
+    reg_write(ADDR_POOL_CFG, pool_value(2, reserve));
+    if (registers.guarantee() != 2) begin
+      fail("no guarantee of 2 rows fits the pool");
+    end
+    fc_target = '0;
+    fc_all_pages(fc_target, cycle + 1);
+    run(40);
+
+    // one row on every channel
+    reported = 0;
+    for (int c = 0; c < channel_count; c++) begin
+      push_packet(c, 128, cycle + 1 + 3 * c);
+    end
+    start = -1;
+    while (start < 0 || cycle < start + 40) begin
+      step();
+      if (start < 0 && directed.size() == 0) begin
+        start = cycle;
+      end
+      for (int c = 0; c < channel_count; c++) begin
+        if (ing_afull[c] && reported < 4) begin
+          fail($sformatf("ing_afull[%0d] high with one row held, below a guarantee of 2", c));
+          reported++;
+        end
+      end
+    end
+    fc_target = '1;
+    fc_all_pages(fc_target, cycle + 1);
+    drain();
+    reg_write(ADDR_POOL_CFG, saved);
+  endtask
+
+  // release phase: exact releases start bursts at one cycle of the tick
+  task automatic check_release_phase();
+    int pairs [2][2];
+    int channels [2];
+    int bursts [2];
+    int unpaced;
+    int last;
+    int phase;
+    int reference;
+    int tick;
+
+    drain();
+    quiet();
+    reg_write(ADDR_WHEEL_TICK, 32'd16);
+    reg_write(ADDR_BURST, 32'h0000_0802);
+    tick = registers.tick();
+    pairs = '{'{0, channel_count - 1}, '{channel_count / 2, channel_count / 2 - 1}};
+    foreach (pairs[i]) begin
+      channels = pairs[i];
+
+      // alone, with an unpaced packet after each burst so that the picker
+      // sees another channel between releases, as it does for two paced channels
+      pace(channels[0], 16'h4000, 0);
+      push_packet(channels[0], 1280, cycle + 1);
+      unpaced = (channels[0] + 1) % channel_count;
+      reference = -1;
+      bursts[0] = 0;
+      while (directed.size() != 0 || !queues.empty(channels[0]) || !queues.empty(unpaced)) begin
+        step();
+        if (!burst_starts(channels[0])) begin
+          continue;
+        end
+        push_packet(unpaced, 64, cycle + tick);
+        bursts[0]++;
+        phase = cycle % tick;
+        if (bursts[0] == 2) begin
+          reference = phase;
+        end else if (bursts[0] > 2 && phase != reference) begin
+          fail($sformatf("paced channel %0d alone starts bursts at cycles %0d and %0d of the tick", channels[0],
+                         reference, phase));
+        end
+      end
+      if (reference < 0) begin
+        fail($sformatf("paced channel %0d sent no burst released by the wheel", channels[0]));
+      end
+      note($sformatf("paced channel %0d starts its released bursts at cycle %0d of the tick", channels[0],
+                     reference));
+
+      // together, the second started two ticks after a release of the first,
+      // so that each schedule of one falls between a schedule and a release of the other
+      pace(channels[1], 16'h4000, 0);
+      push_packet(channels[0], 1280, cycle + 1);
+      bursts = '{0, 0};
+      last = -1;
+      while (bursts[1] == 0 || directed.size() != 0 || !queues.empty(channels[0]) || !queues.empty(channels[1])) begin
+        step();
+        foreach (channels[k]) begin
+          if (!burst_starts(channels[k])) begin
+            continue;
+          end
+          bursts[k]++;
+          if (k == 0 && bursts[0] == 2) begin
+            push_packet(channels[1], 1280, cycle + 2 * tick - 15);
+          end
+          phase = cycle % tick;
+          if (bursts[k] > 1 && last != k && phase != reference) begin
+            fail($sformatf("paced channel %0d starts a released burst at cycle %0d of the tick, %0d when alone",
+                           channels[k], phase, reference));
+          end
+          last = k;
+        end
+      end
+      drain();
+      unpace(channels[0]);
+      unpace(channels[1]);
+    end
+  endtask
+
   function automatic real gbps(longint bytes, longint cycles);
     return bytes * 8.0 / (cycles * period_ns);
   endfunction
@@ -1698,6 +1946,7 @@ module brenta_era_tb;
       fail($sformatf("CANCELS reads %0d with %0d cancels seen in the output register", count_after, cancels_seen));
     end
     $display("FIGURE xoff_latency_cycles %0d", xoff_worst);
+    check_repacing();
   endtask
 
   // cancel: XOFF and XON four cycles apart over a multi-burst packet
@@ -2054,6 +2303,7 @@ module brenta_era_tb;
     unpace(slow[0]);
     unpace(slow[1]);
     drain();
+    check_release_phase();
   endtask
 
   // calendar: eight lanes per cycle, Reset Calendar anywhere, 1 to 8 pages
@@ -2212,6 +2462,7 @@ module brenta_era_tb;
       fail("packets queued whole were not sent");
     end
     reg_write(ADDR_BURST, 32'h0000_0802);
+    check_guarantee_edge();
   endtask
 
   // resets: core alone and ring alone, in traffic, with an access in flight
@@ -2702,6 +2953,7 @@ module brenta_era_tb;
     set_xon(8, 1);
     drain();
     check_counters();
+    check_config_timing();
   endtask
 
   // single channel throughput, and rows freed while a pool is nearly empty
@@ -3173,6 +3425,7 @@ module brenta_era_tb;
       unpace(c);
     end
     check_counters();
+    check_config_timing();
   endtask
 
   // start-up
