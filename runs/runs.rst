@@ -193,6 +193,8 @@ Records:
 * :doc:`bench-c64-share-1`: the share that a lone channel needs at 64
   channels (9 rows against the reset value of 8)
 * :doc:`signoff-c64-1`: the first whole sign-off of the derivative
+* :doc:`mutants-c64-1`: the derivative's mutant check with the exact checks
+  of the testbench (29 of 30 caught)
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
 --record``), from signoff-4 for 1.0 and from signoff-7 for 1.1, and its
