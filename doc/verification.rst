@@ -126,7 +126,7 @@ Runs
 ----
 
 Each run is selected with ``+test=NAME``. Together the twelve runs simulate
-about 185,000 core cycles and take about 20 s on one core.
+about 212,000 core cycles and take about 18 s on one core (bench-1).
 
 .. list-table::
    :header-rows: 1
