@@ -201,6 +201,8 @@ Records:
 * :doc:`route-c64-4`: the derivative at a reset share of 9 with its port
   buffers kept at their pins, and its ECO stage (eco-c64-3), 135 delay
   cells in one round; both levels' timing views pass their comparison
+* :doc:`mutants-c64-1`: the derivative's mutant check with the exact checks
+  of the testbench (29 of 30 caught)
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
 --record``), from signoff-4 for 1.0 and from signoff-7 for 1.1, and its
