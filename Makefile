@@ -286,18 +286,19 @@ SIGNOFF_OWN_CHECKS = check-gds-layers power-sources final-floorplan scan-shift t
                      four-state-netlist eqcheck-final views test-views compare-views test-compare-views \
                      hold-cells correlate
 
-# Without LEVEL on the command line, make signoff builds and signs both levels side by side, each with
-# its own log under build/, once the shared platform copy stands, and passes only when both do.
+# Without LEVEL on the command line, make signoff builds and signs both levels, each with its own log
+# under build/, once the shared platform copy stands, and passes only when both do. The levels run one
+# after the other: the sign-off command of the derivative alone held 21.6 GB and the machine's use
+# peaked at 37 GB of 47 (signoff-c64-3), so two side by side run out of memory.
 SIGNOFF_LEVELS = brenta_era brenta_era_c64
 
 ifeq ($(origin LEVEL),file)
 signoff: platform
-	@status=0; pids=""; \
+	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  echo "signoff: $$level, log build/signoff_$$level.log"; \
-	  $(MAKE) --no-print-directory signoff LEVEL=$$level > build/signoff_$$level.log 2>&1 & pids="$$pids $$!"; \
+	  $(MAKE) --no-print-directory signoff LEVEL=$$level > build/signoff_$$level.log 2>&1 || status=1; \
 	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  echo "== $$level"; \
 	  grep -E '^(SIGNOFF |own checks: |FAIL |signoff: )' build/signoff_$$level.log || { echo "signoff: no verdict for $$level"; status=1; }; \

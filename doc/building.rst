@@ -33,12 +33,14 @@ Targets
 the current sign-off configuration the base layout fails the hold goal of
 +10 ps, so release 1.0 is signed off only at its release commit. Without
 ``LEVEL``, ``make signoff`` builds the shared platform copy and then builds
-and signs both levels side by side, each with its own log
+and signs both levels one after the other, each with its own log
 (``build/signoff_brenta_era.log``, ``build/signoff_brenta_era_c64.log``). It
 prints each level's verdict line and own-check count, and passes only when
 both levels read ``SIGNOFF PASS`` and pass every own check.
 ``LEVEL=brenta_era`` or ``LEVEL=brenta_era_c64`` signs one level. A verdict
-of ``SIGNOFF OPEN`` fails the target, because sign-off exits 0 on it.
+of ``SIGNOFF OPEN`` fails the target, because sign-off exits 0 on it. The
+levels do not run side by side because one level's sign-off takes up to 37 GB
+of the machine's 47 (signoff-c64-3).
 
 ``SIGNOFF_ARGS`` passes options to the sign-off command, such as ``--record``
 or ``--release``. The command does not take these two together.

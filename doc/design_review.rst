@@ -258,7 +258,7 @@ the 64-channel derivative's plan gave D1 to D5, and its closure D6 to D8.
      - serious
      - CI synthesizes and places the derivative in its own lane, with
        sign-off's early run and the floorplan and scan check on it.
-       ``make signoff`` builds and signs both levels side by side, each
+       ``make signoff`` builds and signs both levels one after the other, each
        with its own log, and passes only when both do;
        ``LEVEL=brenta_era_c64`` or ``LEVEL=brenta_era`` signs one.
      - CI steps ``c64-gpl``, ``c64-early``, ``c64-check-floorplan`` and
