@@ -16,3 +16,21 @@ brenta_era,setup_slack_ns,0.067345
 brenta_era,synth_cells,94658
 brenta_era,timed_endpoints,93300
 brenta_era,wire_length_um,1.26502e+06
+brenta_era_c64,bench_cycles,5812
+brenta_era_c64,bench_ingress_latency_cycles,9
+brenta_era_c64,bench_late_rows_after_afull,2
+brenta_era_c64,bench_payload_gbps,417.1
+brenta_era_c64,bench_xoff_latency_cycles,5
+brenta_era_c64,cell_area_um2,19337.8
+brenta_era_c64,core_area_um2,64001.6
+brenta_era_c64,die_area_um2,65109.1
+brenta_era_c64,excepted_endpoints,486
+brenta_era_c64,exceptions,10
+brenta_era_c64,hold_slack_ns,0.010939
+brenta_era_c64,max_delays_ns,1.176
+brenta_era_c64,period_ns,1.176
+brenta_era_c64,power_mw,150.405
+brenta_era_c64,setup_slack_ns,0.074191
+brenta_era_c64,synth_cells,105220
+brenta_era_c64,timed_endpoints,102866
+brenta_era_c64,wire_length_um,1.45595e+06
