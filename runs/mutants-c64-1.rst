@@ -58,7 +58,9 @@ now caught by ``check_release_phase``, and 16 of 20 control mutants (80%)
 as before. ``afull_d1_q`` without ``rst`` and ``era_pacer`` line 354
 (``waiting`` set while unpaced) survive there.
 
-Sign-off's bench and mutants items at 64 channels still fail, on the pending
-rows for ``isolation`` and for the mutants, which nothing fails under any
-longer. The pending list was not changed. No full sign-off, coverage or
-gate-level run was made with the new checks.
+Sign-off's bench and mutants items at 64 channels failed on the pending
+rows for ``isolation`` and for the mutants, which nothing failed under any
+longer. Those rows were removed, and the derivative's recording run
+signoff-c64-3 passed ``bench``, ``coverage`` (98.3% of lines, 97.66% of
+branches), ``gatesim`` and ``mutants`` (29 of 30, 16 of 20) with the same
+testbench and the ``late`` run beside ``malformed``.

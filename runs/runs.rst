@@ -169,6 +169,10 @@ from place-c64-1 on. The columns are those of the table above.
    route-c64-4    2026-12-23  e40bc05           finish      +45.0     0         +10.0     8         0      19,326.6    49.4%        1.0%
    eco-c64-3      2026-12-23  e40bc05           post-route  +70.9     0         +10.0     8         0      19,334.5    49.4%        1.0%
                                                 ECO
+   signoff-c64-3  2026-12-23  5254a7e           sign-off    +74.2     0         +10.9     n/a       0      19,337.8    49.4%        1.0%
+                                                (recording,
+                                                record row
+                                                stale)
    =============  ==========  ================  ==========  ========  ========  ========  ========  =====  ==========  ===========  ======
 
 place-c64-1, grt-c64-1, grt-c64-2 and route-c64-1 were built from the
@@ -201,6 +205,8 @@ Records:
 * :doc:`route-c64-4`: the derivative at a reset share of 9 with its port
   buffers kept at their pins, and its ECO stage (eco-c64-3), 135 delay
   cells in one round; both levels' timing views pass their comparison
+* :doc:`signoff-c64-3`: the recording run of the derivative, every check
+  passing but ``record`` on its stale pending row, own checks 14 of 14
 * :doc:`mutants-c64-1`: the derivative's mutant check with the exact checks
   of the testbench (29 of 30 caught)
 
