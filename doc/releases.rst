@@ -3,9 +3,54 @@ Releases and status
 
 Brenta-ERA has been released twice at 48 channels as ``brenta_era``. Release
 1.0 is the flow's own layout route-5, and release 1.1 is the same layout after
-the post-route timing ECO. The 64-channel derivative ``brenta_era_c64`` is in
-progress as release 1.2 and is not signed off. Every figure below names the
-run that made it, and the run records give the reports behind it.
+the post-route timing ECO. Release 1.2 adds the 64-channel derivative
+``brenta_era_c64`` and keeps the block as released in 1.1, with one defect
+found since listed against it. Every figure below names the run that made it,
+and the run records give the reports behind it.
+
+Release 1.2
+-----------
+
+Release 1.2 signs the derivative and signs the block again with the same
+checkout. The block's RTL, constraints and layout are those of 1.1: its
+netlist is unchanged by the derivative's changes, which ``CHANNELS`` selects,
+and ``make eco`` gives route-5's and eco-1's DEFs again (e5fa04ea6462...,
+4e5ccfd8864c..., route-c64-4).
+
+The derivative closed with these changes, each with its design review row:
+
+* The reset share is 7 rows plus the allowance, 9 at 64 channels, so a lone
+  channel keeps the line rate (D6, bench-c64-share-1).
+* Four exact checks in existing runs catch four of the five mutant
+  survivors at 64 channels, 29 of 30 in all (mutants-c64-1).
+* Port buffers keep their site at the pin from detailed placement to the
+  end of the flow, and the floorplan check measures them (D8,
+  route-c64-4). The timing views of both levels pass their comparison.
+* Its global-route and ECO overflow bound is 10 edges, the 8 it reaches plus
+  the block's margin of two (route-c64-4).
+* The ECO stage took its floors from the derivative's own routed start and
+  added 135 delay cells for the hold goal of +10 ps (eco-c64-3).
+
+The ``late`` run, new in both benches, fails at 48 channels (D7,
+bench-late-1). With single-beat packets a source that reacts as late as the
+block's breach rule allows adds four rows to a channel after its
+``ing_afull`` rises, one more than the allowance, and with the pool at its
+reserve channels below their guarantee lose beats. This is a defect of the
+block as released in 1.0 and 1.1. It is listed in the pending list with the
+checks that need every run to pass (``coverage``, ``mutants`` and both
+netlists' run of it), and its RTL fix is left for a functional ECO release.
+Until then the block does not read ``SIGNOFF PASS``, and a source that feeds
+it single-beat packets must keep the almost-full rule exactly.
+
+The recording run of the derivative is signoff-c64-3 at commit 5254a7e. Every
+check that judges the design passed (29), and ``record`` failed only on the
+pending row that had kept the record open, which nothing failed under once
+the run wrote its figures. The row went with the figures in commit 3a5d825.
+Its own checks passed 14 of 14.
+
+The release run is ``make signoff NUM_CORES=4 SIGNOFF_ARGS="-j 4 --release"``
+from a clean checkout of the release commit 3a5d825, which signs the block and
+then the derivative (signoff-9).
 
 Release 1.1
 -----------
@@ -135,50 +180,23 @@ two-row allowance (specification, section "Buffer share at 64 channels"), and
 it is placed on an outline of its own. It is built with
 ``LEVEL=brenta_era_c64`` in ``build/brenta_era_c64``.
 
-Its current layout is route-c64-3 with the ECO eco-c64-2, built at commit
-89f64f5 (final DEF 4ecdf189d9a0...). The sign-off run signoff-c64-2 at commit
-aff1683 reads ``SIGNOFF OPEN``, with 25 checks passed and five open under the
-pending list, so the derivative is not signed off. Its own checks passed 13
-of 14. Its figures are given beside the block's in Brenta-ERA, section
-"Targets and results".
-The placed setup at SS was +62.0 ps and the global route met its bound of
-twelve edges with four (route-c64-3). The ECO added 65 delay cells, which
-took hold at FF from +7.1 to +11.0 ps in the stage's own timing (eco-c64-2).
+Its layout is route-c64-4 with the ECO eco-c64-3, built at commit e40bc05
+(final DEF 8671ec71276b..., GDS f9b5a1aefb10...). The placed setup at SS was
++56.8 ps, the global route reached 8 edges over the derated capacity against
+its bound of 10, and the routed start had +70.86 ps of setup at SS and
++6.96 ps of hold at FF. The ECO added 135 delay cells and brought hold at FF
+to +10.0 ps in the stage's own timing, and sign-off read +10.9 ps.
 
 .. image:: layout_c64.png
    :width: 480
 
-The picture is eco-c64-2's final layout, drawn as the block's is.
+The picture is eco-c64-3's final layout, drawn as the block's is.
 
-The open items below have their causes in run record signoff-c64-2.
-
-* ``bench`` is a row of the pending list. The ``isolation`` run's lone channel
-  reaches 387.1 Gb/s against 394 Gb/s at the reset share of 8 rows
-  (``512/CHANNELS``, the plan's value) that signoff-c64-2 ran with. A share
-  of 9 rows gives 409.8 Gb/s (bench-c64-share-1). Commit 4597c5d set the reset
-  share at 64 channels to 9 rows, and no sign-off run has been made on it yet.
-* ``coverage``, ``mutants`` and ``gatesim`` are pending rows too, and fail
-  with ``bench`` because they need every run to pass. Without the
-  single-channel check the runs reach 98.1% of lines and 97.2% of branches,
-  and the mutants reach 83% against the bar of 85% (run record
-  signoff-c64-1). Three of the five
-  survivors are new at 64 channels and still need better tests.
-* ``record`` is pending. The derivative has no row in ``runs/signoff.csv``
-  until a run of it reads ``SIGNOFF PASS``.
-* The own check ``compare-views`` fails on the derivative. The port buffers
-  of ``ing_ready`` and ``pcs_valid`` stand up to 31 um from their pins after
-  the last repair, so their timing view arcs miss the wire to the pin, by up
-  to 14.5 ps at SS. Its views are not fit for hand-off.
-* The derivative's die-area goal (65,109.1 um2 from its fixed outline) was
-  not in its locked limits when signoff-c64-2 ran. Commit 4597c5d added it
-  (at most 65,110 um2), and no sign-off run has checked it yet. Its
-  global-route overflow bound is twelve edges against the block's five.
-
-The first sign-off of the derivative, signoff-c64-1 on route-c64-2, read
-``SIGNOFF FAIL``. Its port buffer miss (four ``ing_data`` inputs without a
-port buffer) is closed by route-c64-3. ``make signoff`` without ``LEVEL``
-signs the block at 48 channels only, until the derivative reads ``SIGNOFF
-PASS``.
+Earlier runs of the derivative: signoff-c64-1 on route-c64-2 read ``SIGNOFF
+FAIL`` on four inputs without a port buffer (closed by route-c64-3), and
+signoff-c64-2 on route-c64-3 read ``SIGNOFF OPEN`` on the lone channel's
+throughput at a reset share of 8 rows and on a port buffer pulled 31 um off
+its pin (closed by route-c64-4 and the reset share of 9).
 
 Known weaknesses of the block
 -----------------------------
