@@ -14,10 +14,17 @@ commit 7ebbd2b with the RTL of commit 2282f8a. Where a figure of release 1.0
 
 The 64-channel derivative ``brenta_era_c64`` is integrated in the same way,
 and each section below gives where it differs. Its figures are those of
-signoff-c64-2 at commit aff1683, on the layout of eco-c64-2 (route-c64-3 with
-65 hold delay cells added after routing, built at commit 89f64f5). The
-derivative is not signed off, and its views are not yet fit for hand-off
-(see Rebuilding the views).
+signoff-c64-3 at commit 5254a7e, on the layout of eco-c64-3 (route-c64-4 with
+135 hold delay cells added after routing, built at commit e40bc05). Its
+final DEF and GDS have the SHA-256 prefixes 8671ec71276b and f9b5a1aefb10.
+In signoff-c64-3 the sign-off command passed 29 checks and failed one,
+``record``, so it read FAIL. The antenna, rebuilt, levels and faults checks
+do not apply to this level. ``record`` failed only because the pending list
+still held a row for it, under which nothing failed, and that row was removed
+afterwards (commit 3a5d825). All 14 of the project's own checks passed in the
+same run. Apart from that row the derivative's layout is signed off, and its
+views are fit for hand-off as far as these checks go (see Rebuilding the
+views).
 
 Outline and placement
 ---------------------
@@ -96,8 +103,10 @@ The derivative keeps the block's west and east pins and adds six scan pairs
 on the north edge, spread over the whole edge as the block's 64 are. Its
 spans follow its taller and wider die, and its west pins again stop below the
 north macro row (159.120 um), leaving the top 43 um of the west edge free.
+The floorplan check of the final layout in signoff-c64-3 counts 593 pins on
+the west edge, 666 on the east and 281 on the north, as in the table.
 
-.. table:: Pins of ``brenta_era_c64`` by edge and layer (eco-c64-2)
+.. table:: Pins of ``brenta_era_c64`` by edge and layer (eco-c64-3)
 
    =====  =====  =====  ================
    edge   layer  pins   span (um)
@@ -172,12 +181,13 @@ derivative.
      - 1, 8, 9
 
 The reset share at 64 channels is 9 rows since commit 4597c5d, and 10 at 48
-channels as before. The derivative's sign-off runs so far, signoff-c64-1 and
+channels as before. The derivative's first sign-off runs, signoff-c64-1 and
 signoff-c64-2, had the earlier reset share of 8 rows, at which a lone channel
 reaches 387.1 Gb/s against 394. A share of 9 rows gave 409.8 Gb/s
-(bench-c64-share-1), and no sign-off run has been made on it yet. Software
-that raises the guarantee must keep ``CHANNELS * (guarantee + A) + reserve``
-at most 256, where A is the allowance.
+(bench-c64-share-1). The sign-off run signoff-c64-3 had the share of 9, and
+its isolation run passes. Its workload run reached a payload of 417.1 Gb/s.
+Software that raises the guarantee must keep ``CHANNELS * (guarantee + A) +
+reserve`` at most 256, where A is the allowance.
 
 Supply
 ------
@@ -223,27 +233,27 @@ own M7 straps continued across the north and south edges on the same x.
 
    * -
      - ``brenta_era`` (signoff-7)
-     - ``brenta_era_c64`` (signoff-c64-2)
+     - ``brenta_era_c64`` (signoff-c64-3)
    * - power, ``workload``
      - 148.8 mW, 123.6 mW of it in the macros
-     - 150.3 mW, 123.8 mW of it in the macros
+     - 150.4 mW, 123.8 mW of it in the macros
    * - current per copy at 0.7 V
      - 212.5 mA
-     - 214.7 mA
+     - 214.9 mA
    * - IR drop limit, block and top
      - 3% (21 mV) on each rail
      - 3% (21 mV) on each rail
    * - IR drop in the block
      - VDD 1.60% (11.2 mV), VSS 1.68% (11.7 mV)
-     - VDD 1.69% (11.8 mV), VSS 1.72% (12.0 mV)
+     - VDD 1.73% (12.1 mV), VSS 1.76% (12.3 mV)
    * - left to the top
      - VDD 1.40% (9.8 mV), VSS 1.32% (9.3 mV)
-     - VDD 1.31% (9.2 mV), VSS 1.28% (9.0 mV)
+     - VDD 1.27% (8.9 mV), VSS 1.24% (8.7 mV)
 
 The power counts each macro's Liberty power and an assumed figure on top of
 it, so the power, the current, the drop and the share left to the top are
 estimates at both levels. The rest of each copy, its logic and clock trees,
-takes 25.2 mW in the block and 26.5 mW in the derivative. The share left to
+takes 25.2 mW in the block and 26.6 mW in the derivative. The share left to
 the top is the drop allowed from the chip's supply to the strap ends of each
 copy. The analysis feeds each rail at 332 points in the block and 340 in the
 derivative.
@@ -265,9 +275,9 @@ Clocks and resets
 
 The two clocks are asynchronous. In signoff-7 the mean clock latency of
 ``core_clk`` at SS was 306.9 ps and the skew among the port registers 22.4
-ps, as in 1.0: the ECO added no clock cell. In signoff-c64-2 the derivative's
-were 307.0 ps and 28.5 ps. The top balances its own clock tree against the
-latency in the Liberty views.
+ps, as in 1.0: the ECO added no clock cell. In signoff-c64-3 the derivative's
+were 317.6 ps and 27.2 ps, and its ECO left the clock tree unchanged as well.
+The top balances its own clock tree against the latency in the Liberty views.
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous, active low, and each is
 synchronized inside the block by two flops of its own domain. Either may be
@@ -301,7 +311,7 @@ The block holds 64 scan chains and the derivative 70, each from
 ``scan_in[i]`` to ``scan_out[i]``, with ``scan_en`` common to all. Chains
 stay within one clock domain.
 
-.. list-table:: Scan chains of route-5 and route-c64-3, unchanged by the ECOs
+.. list-table:: Scan chains of route-5 and route-c64-4, unchanged by the ECOs
    :header-rows: 1
    :widths: 16 18 33 33
 
@@ -369,9 +379,19 @@ from its last driver to the pin. Every port buffer therefore stands at its
 pin (placed there ahead of repair after global placement), and the 1 to 3 um
 of net left beyond it is worth at most 2.4 ps at SS. Before that change,
 buffers pulled toward the logic left nets of up to 250 um, and the arcs fell
-short by up to 108 ps at SS (``scan_out[1]``). In the derivative two port
-buffers stand off their pins after the last repair, as the comparison below
-shows.
+short by up to 108 ps at SS (``scan_out[1]``).
+
+In the derivative's layout, detailed placement records the site of each port
+buffer that it puts near its pin, and the later repairs put back any such
+buffer that they pull more than 4 um off it (route-c64-4). In signoff-c64-3's
+floorplan check of the final layout, 1,251 of the 1,260 port buffers stand
+within 4 um of the nearest row to their pins. The nine others are listed
+misses. Five serve inputs (``scan_in[13]``, ``[52]``, ``[53]``, ``[69]`` and
+``ing_data[202]``). Four serve the outputs ``scan_out[50]`` to ``[53]`` over
+the north macro row, whose buffers found no free site close to the row and
+stand 46 to 60 um from their pins. The clock-to-output arcs of these four
+outputs leave out that wire. How much they fall short was not measured,
+because the comparison below samples none of them.
 
 Comparison with the block's own timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -381,7 +401,10 @@ own layout, parasitics and constraints, and holds the Liberty arcs against
 it. The sample covers every interface: 17 core inputs (``ing_*``,
 ``pcs_ready``, ``fc_*``, two core scan inputs), 5 ring inputs (``ring_*``,
 ``scan_in[0]``), 11 core outputs (``ing_ready``, ``ing_afull``, ``pcs_*``, two
-core scan outputs) and 4 ring outputs (``ring_out_*``, ``scan_out[0]``). Each
+core scan outputs) and 4 ring outputs (``ring_out_*``, ``scan_out[0]``), 208
+arcs at each corner. The derivative's sample adds ``scan_in[69]``,
+``ing_afull[63]`` and ``scan_out[69]``, so it reaches the last channel and
+the last chain, 23 inputs and 17 outputs with 228 arcs at each corner. Each
 input gets an input delay of zero and no driver, so the arcs are read at zero
 slew, and each output gets a load of 11.52 fF, a load index of every
 clock-to-output table.
@@ -397,7 +420,7 @@ The tolerance is 3 ps: the port net left beyond each buffer (up to 2.4 ps at
 SS) and the writer's rounding to 0.01 ps. It is under the smallest hold slack
 that sign-off measured at FF and under half of the hold uncertainty (8 ps).
 
-.. list-table:: Largest difference, Liberty less block, in ps (eco-1 in signoff-7's own checks, eco-c64-2 in signoff-c64-2's)
+.. list-table:: Largest difference, Liberty less block, in ps (eco-1 in signoff-7's own checks, eco-c64-3 in signoff-c64-3's)
    :header-rows: 1
 
    * - arc
@@ -408,48 +431,45 @@ that sign-off measured at FF and under half of the hold uncertainty (8 ps).
    * - setup
      - +0.17
      - +0.08
-     - +0.17
-     - +0.08
+     - +0.18
+     - +0.10
    * - hold
      - -0.00
      - -0.00
-     - +0.00
-     - +0.01
+     - -0.01
+     - -0.01
    * - clock-to-output, late
      - -1.98
      - -0.73
-     - -13.59
-     - -6.54
+     - -2.23
+     - -0.98
    * - clock-to-output, early
      - -2.31
      - -1.06
-     - -14.52
-     - -7.06
+     - -2.46
+     - -1.12
    * - late, times 1.05, against the derated block
      - -2.08
      - -0.77
-     - -14.26
-     - -6.87
+     - -2.34
+     - -1.03
    * - early, times 0.95, against the derated block
      - -2.20
      - -1.01
-     - -13.80
-     - -6.71
+     - -2.33
+     - -1.06
 
-The derivative fails the comparison. Every arc outside the tolerance belongs
-to ``ing_ready`` or ``pcs_valid``, 16 arcs at each corner, and the worst
-(``ing_ready``, -14.52 ps at SS) is listed above. The port buffer of
-``ing_ready`` stands at (19.7, 81.3) um, about 31 um from its pin at (0,
-69.7) um. The resize hook had moved it to its pin, and a later repair moved
-it back toward its driver, so the wire from the buffer to the pin lies
-outside the arcs. Until a run passes this comparison, the derivative's
-clock-to-output arcs of these two outputs fall short by up to 14.5 ps at SS
-and 7.1 ps at FF, and its views are not fit for hand-off.
+Both levels pass, and all 228 arcs of the derivative lie within 3 ps at SS
+and at FF. Its largest setup difference is on ``fc_valid[0]``, and its
+largest clock-to-output differences are on ``pcs_data[511]``, up to -2.46 ps
+for the early arc at SS. In signoff-c64-2, on eco-c64-2, the arcs of
+``ing_ready`` and ``pcs_valid`` fell short by up to 14.5 ps at SS, because a
+repair had moved their port buffers back from their pins. In eco-c64-3 both
+buffers stand within 4 um of the nearest row to their pins.
 
-The derivative is compared on the block's sample. This holds
-``ing_afull[0]``, ``ing_afull[47]``, ``scan_out[1]`` and ``scan_out[63]``,
-so ``ing_afull[48]`` to ``[63]`` and the scan ports of chains 64 to 69 are
-not sampled.
+The derivative's sample leaves out ``ing_afull[48]`` to ``[62]``, the scan
+ports of chains 64 to 68 and the scan outputs whose buffers stand off their
+pins (see Port nets).
 
 The core scan inputs have no setup arc and no constrained setup path, since
 functional mode does not time their setup.
@@ -474,56 +494,58 @@ modes):
    * - endpoint kind
      - release 1.0 (signoff-4)
      - release 1.1 (signoff-7)
-     - ``brenta_era_c64`` (signoff-c64-2)
+     - ``brenta_era_c64`` (signoff-c64-3)
    * - scan input
      - +1.9 ps, ``scan_in[27]`` into a flop behind a clock gate
      - +11.0 ps, a scan hop inside the pacer
      - +11.0 ps, a scan hop inside the pacer,
-       ``u_pacer.g_channel[17].credit_q[16]`` to
-       ``u_pacer.g_channel[16].credit_q[16]``
+       ``u_pacer.g_channel[16].credit_q[9]`` to
+       ``u_pacer.g_channel[19].credit_q[16]``
    * - port input
      - +8.2 ps, ``ing_data[176]``
      - +10.9 ps, ``ring_in_data[4]``
-     - +11.0 ps, ``ring_in_data[5]``
+     - +11.0 ps, ``ring_in_data[16]``
    * - register to register (data input)
      - +10.7 ps, ``u_ingress.skid_beat[68]`` to ``u_ingress.in_beat[68]``
      - +11.1 ps, ``u_ingress.skid_beat[104]`` to ``u_ingress.in_beat[104]``
-     - +13.3 ps, ``u_queues.afull_d1_q[44]`` to
-       ``u_queues.row_allowed_q[44]``
+     - +10.9 ps, ``u_ingress.in_beat[17]`` to
+       ``u_ingress.pair_hi_data[17]``
    * - macro input
      - +15.0 ps, write data into a buffer SRAM
      - +15.0 ps, the same path
-     - +19.4 ps, write data into a buffer SRAM
+     - +17.8 ps, write enable of a wheel bank SRAM
    * - port output
      - +54.8 ps, ``scan_out[31]``
      - +54.1 ps, ``scan_out[31]``
-     - +55.1 ps, ``scan_out[58]``
+     - +59.3 ps, ``scan_out[44]``
 
 At TT and SS every hold check of 1.1 has at least +11.8 ps. In 1.0 the
 ``scan_in[27]`` path had +4.2 ps at TT and +1.9 ps at SS. In the derivative
-every hold check has at least +16.9 ps at TT and +25.1 ps at SS. ``make
+every hold check has at least +15.3 ps at TT and +19.8 ps at SS. ``make
 hold-census`` prints these figures from a sign-off run's own tables.
 
-The derivative's ECO, eco-c64-2, added 65 HB1 delay cells for hold at FF, on
-58 scan inputs, 6 port inputs and one register input. In the stage's own timing it
-took the worst hold check from +7.08 ps, on the scan input of
-``u_ingress.g_channel[14].g_used.open_q``, to +11.00 ps. ``make hold-cells``
-sorts the hold buffers of the final layout by the endpoints that they serve.
-In signoff-c64-2's own checks the derivative held 7,117 of them (533.7 um2,
-5.8% of the cells and 2.8% of their area).
+The derivative's ECO, eco-c64-3, added 135 HB1 delay cells for hold at FF,
+on 118 scan inputs and 17 functional endpoints (9 register inputs and 8 port
+inputs). In the stage's own timing it took the worst hold check at FF from
+a slack of +6.96 ps, on ``u_ingress.in_beat[80]`` to
+``u_ingress.pair_hi_data[80]``, to one of +11.00 ps, and setup at SS stayed
+at +70.86 ps. ``make hold-cells`` sorts the hold buffers of the final layout
+by the endpoints that they serve. In signoff-c64-3's own checks the
+derivative held 7,554 of them (564.8 um2, 6.2% of the cells and 2.9% of their
+area), 7,419 from the flow's hold repair and the ECO's 135.
 
-.. table:: Hold buffers of ``brenta_era_c64`` by endpoint kind (signoff-c64-2)
+.. table:: Hold buffers of ``brenta_era_c64`` by endpoint kind (signoff-c64-3)
 
-   ========================  ========  =========  ==========
-   endpoint kind             buffers   share      area (um2)
-   ========================  ========  =========  ==========
-   scan input                3,762     52.9%      263.1
-   functional                1,995     28.0%      168.6
-   macro input               1,342     18.9%      100.4
-   more than one kind        18        0.3%       1.5
-   ``scan_en``, port output  0         0.0%       0.0
-   and clock
-   ========================  ========  =========  ==========
+   ================================  ========  ======  ====  ======  ==========
+   endpoint kind                     buffers   flow    ECO   share   area (um2)
+   ================================  ========  ======  ====  ======  ==========
+   scan input                        3,468     3,350   118   45.9%   247.3
+   functional                        3,172     3,155   17    42.0%   249.4
+   macro input                       826       826     0     10.9%   60.9
+   more than one kind                88        88      0     1.2%    7.2
+   ``scan_en``, port output, clock   0         0       0     0.0%    0.0
+   all                               7,554     7,419   135   100.0%  564.8
+   ================================  ========  ======  ====  ======  ==========
 
 A top that times the block flat, from its netlist and SPEF, builds its own
 clock arrival at ``core_clk`` and ``ring_clk`` and so moves these figures.
@@ -542,9 +564,10 @@ differ only in their cell libraries. On the ECO'd layout the flow reads the
 same clock latency as sign-off at every corner (306.9 ps mean at SS), the
 same setup slack (+67.3 ps at SS) and hold at FF 0.7 ps below sign-off's
 (+10.2 against +10.9 ps; ``make correlate`` in signoff-7's own checks). On
-the derivative's layout it reads the same mean clock latency (307.0 ps at
-SS), setup at SS 0.5 ps below sign-off's (+90.9 against +91.4 ps) and the
-same hold at FF (+11.0 ps; ``make correlate`` in signoff-c64-2's own checks).
+the derivative's layout it reads the same mean clock latency (317.6 ps at
+SS), setup at SS 2.9 ps below sign-off's (+71.3 against +74.2 ps) and hold at
+FF 1.2 ps below (+9.7 against +10.9 ps; ``make correlate`` in signoff-c64-3's
+own checks).
 
 Abstract LEF
 ------------
@@ -620,9 +643,9 @@ the views to ``build/brenta_era_c64/views`` under the name
    ``<name>_<mode>.sdc``          constraints, func and shift
    =============================  ============================================
 
-The derivative's views are not fit for hand-off. In signoff-c64-2 they passed
-the view check of ``make views`` and ``make test-views`` and failed ``make
-compare-views``, because the port buffers of ``ing_ready`` and ``pcs_valid``
-stand off their pins (see Comparison with the block's own timing). They may
-be handed off once a sign-off run of the derivative passes ``compare-views``
-on a layout whose port buffers stand at their pins after the last repair.
+In signoff-c64-3 the derivative's views, built by ``make views
+LEVEL=brenta_era_c64`` on eco-c64-3, passed the view check, ``make
+test-views`` and ``make compare-views``, so they are fit for hand-off as far
+as these checks go. The clock-to-output arcs of ``scan_out[50]`` to ``[53]``
+leave out the wire from their buffers to their pins, which was not measured
+(see Port nets).
