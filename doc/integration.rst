@@ -22,9 +22,9 @@ In signoff-c64-3 the sign-off command passed 29 checks and failed one,
 do not apply to this level. ``record`` failed only because the pending list
 still held a row for it, under which nothing failed, and that row was removed
 afterwards (commit 3a5d825). All 14 of the project's own checks passed in the
-same run. Apart from that row the derivative's layout is signed off, and its
-views are fit for hand-off as far as these checks go (see Rebuilding the
-views).
+same run. Only a run that reads ``SIGNOFF PASS`` signs the derivative off,
+and its release run is given in "Releases and status". Its views pass every
+view check of the project (see Rebuilding the views).
 
 Outline and placement
 ---------------------
