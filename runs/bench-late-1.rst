@@ -65,6 +65,13 @@ The bench of the derivative also fails on its pending list. Its
 reports that nothing fails under the pending row for that run, which must be
 removed. All thirteen runs of the derivative pass.
 
+Sign-off's design check allows a bench of twelve runs, and the thirteenth
+entry failed it (``bench/runs: 13 runs (at most 12)``). From commit
+e84b46f on, ``late`` runs in one simulation after ``malformed``
+(``+test=malformed,late``) at both levels. At 48 channels that run fails on
+the late part alone: ``malformed`` prints no failure before ``late``
+starts, and the late part prints the same four failures as above.
+
 Not checked: the channels are filled one after another, so at most one
 channel is in its late window at a time, and interleaved single-beat packets
 of several channels in the same window are not driven. The figure is taken
