@@ -129,9 +129,8 @@ Each run is selected with ``+test=NAME``, and a list of names separated by
 commas runs them one after another in one simulation. Sign-off allows twelve
 runs, so ``late`` shares its simulation with ``malformed``
 (``+test=malformed,late``). Together the twelve runs simulate about
-216,000 core cycles at 48 channels and 224,000 at 64, and take about 20 s and
-26 s of simulation on one core each (the bench of the block's function run
-before signoff-9, and signoff-c64-3).
+216,000 core cycles at 48 channels and 224,000 at 64, and take about 18 s and
+26 s of simulation on one core (the benches of signoff-9 and signoff-c64-3).
 
 .. list-table::
    :header-rows: 1
