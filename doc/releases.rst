@@ -50,7 +50,12 @@ Its own checks passed 14 of 14.
 
 The release run is ``make signoff NUM_CORES=4 SIGNOFF_ARGS="-j 4 --release"``
 from a clean checkout of the release commit 3a5d825, which signs the block and
-then the derivative (signoff-9).
+then the derivative (signoff-9, 177 minutes). The derivative reads ``SIGNOFF
+PASS brenta_era_c64: 29 passed`` with own checks 14 of 14, its final DEF is
+eco-c64-3's (8671ec71276b...) and its GDS reads 50d621d54645.... The block
+reads ``SIGNOFF FAIL`` under the release bars on its four pending items
+alone, with 25 checks passing, ``record`` within its 1.1 figures and
+release 1.1's DEFs rebuilt exactly.
 
 Release 1.1
 -----------

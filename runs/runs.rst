@@ -205,6 +205,8 @@ Records:
 * :doc:`route-c64-4`: the derivative at a reset share of 9 with its port
   buffers kept at their pins, and its ECO stage (eco-c64-3), 135 delay
   cells in one round; both levels' timing views pass their comparison
+* :doc:`signoff-9`: the release run of 1.2, the derivative ``SIGNOFF PASS``,
+  the block FAIL on its listed late-source defect
 * :doc:`signoff-c64-3`: the recording run of the derivative, every check
   passing but ``record`` on its stale pending row, own checks 14 of 14
 * :doc:`mutants-c64-1`: the derivative's mutant check with the exact checks
