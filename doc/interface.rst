@@ -182,8 +182,8 @@ asserted alone at any time.
 
 A core reset empties every queue and returns every register, counter, pacer
 state, wheel slot and the calendar status to its reset value. After the reset
-ends, the core clears both wheel banks by a sweep of 128 cycles. From the
-assertion of the reset until the end of the sweep, ``ing_ready`` and
+ends, the core clears both wheel banks by a sweep of 128 cycles. From the time
+the reset takes effect until the end of the sweep, ``ing_ready`` and
 ``pcs_valid`` are low, ``ing_afull`` is all ones, and register requests from
 the ring are answered with an error. The cycle after the sweep, ``ing_ready``
 may rise and the first beat can be accepted; ``ing_afull`` then shows the

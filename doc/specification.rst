@@ -187,7 +187,7 @@ half row.
    * - eligibility sees XOFF, no new pick; the packer's re-check at placement and in the output register sees XOFF
      - 4
    * - last burst control word of the channel can transfer
-     - 4
+     - 5, or 6 when a cancel of another channel takes cycle 4
 
 A burst control word that waits in the output register with ``pcs_ready`` low
 is re-checked in every cycle and cancelled if its channel has lost XON, so the

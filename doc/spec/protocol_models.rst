@@ -92,8 +92,9 @@ The checks are:
 The XON register follows the pins by three cycles, so the XOFF bound of the
 model stands for a last burst control word in cycle 3 after a page at the pins
 in cycle 0. The model checks XON at placement in the cycle of the placement.
-The packer checks it there one cycle late, which moves the last transfer to
-cycle 4. Both are well inside the bound of 9.
+The packer checks it there one cycle late and plans each output cycle one cycle
+ahead, which moves the last transfer to cycle 5, or to cycle 6 when a cancel of
+another channel takes cycle 4. Both are well inside the bound of 9.
 
 The model leaves out pacing and credit, ``CH_CFG.enable`` and
 ``CONTROL.run``, almost-full, breaches and the other input errors, the error
