@@ -178,7 +178,8 @@ Resets
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous inputs, each synchronized in
 its own domain. A reset takes effect in its domain two to three cycles after it
 is asserted, and ends two to three cycles after it is released. Either can be
-asserted alone at any time.
+asserted alone at any time. A reset must stay asserted for at least two cycles
+of its clock.
 
 A core reset empties every queue and returns every register, counter, pacer
 state, wheel slot and the calendar status to its reset value. After the reset
@@ -369,7 +370,9 @@ Between two burst control words stand at least ``BURST.short_words`` words
 Bursts of one channel leave in the order of its data. Bursts of different
 channels may leave in any order that the picker and the pacer allow. Data that
 leaves is the data that entered, byte for byte, with the last word of a packet
-left as it was received (its unused bytes are sent as they came).
+left as it was received (its unused bytes are sent as they came). The abc
+valid bytes of a packet's last word are its lowest, bytes 0 to abc - 1, and
+the protocol layer maps this byte order onto the link.
 
 Picking
 -------
@@ -381,7 +384,9 @@ Up to two eligible channels are picked in each cycle, in round robin from the
 channel after the last one picked. Both picks of one cycle are different
 channels. A channel that is alone with data keeps its burst rate without new
 picks: when its burst ends and nothing else waits, its next burst follows in
-the next read slot if it is still eligible.
+the next read slot if it is still eligible. Clearing ``CH_CFG.enable`` or
+``CONTROL.run`` stops picks and continuations, and bursts already picked are
+still sent.
 
 Pacing
 ------
@@ -394,9 +399,11 @@ half row that ends a packet counts in full, and a row whose packet ends in its
 first half counts as two halves. A channel whose credit is negative is not eligible
 until the tick at which its credit is back to zero; it is then eligible again
 within two ticks. Over any interval of T ticks, a paced channel sends at most
-``allowance + rate * T + BurstMax`` bytes. Software writes ``CH_RATE.recip`` as
-``floor(2^24 / rate)`` (rate in its 8.8 format), used to find the tick without
-a divider.
+``allowance + rate * T + BurstMax`` bytes. Bytes are counted when their burst
+is read. At the pins, bursts read before ``pcs_ready`` falls may leave together
+after it rises. Software writes ``CH_RATE.recip``, used to find the tick
+without a divider, as ``floor(2^24 / rate)`` (rate in its 8.8 format), or
+0xFFFF for rates of 0x0100 and below.
 
 Flow control and the calendar
 -----------------------------
@@ -405,7 +412,8 @@ Each valid lane of ``fc_valid`` carries one page of the calendar, in lane order
 (lane 0 first). A lane with ``fc_cal_reset`` high carries page 0. Each other
 valid lane carries the page after the previous valid lane's, counting to
 ``CAL_PAGES - 1`` and then back to 0. After a core reset, the next page is page
-0. Page p writes its 16 bits into entries 16p to 16p+15 of the status vector.
+0. Lanes are ignored while the reset is in effect and are taken during the
+sweep. Page p writes its 16 bits into entries 16p to 16p+15 of the status vector.
 A calendar entry (``CAL_ENTRY``) names one channel or none. A channel's XON
 bit is the AND of the status bits of every entry in the first ``CAL_PAGES``
 pages that names it, and is 1 when no entry names it. The status vector
@@ -468,16 +476,18 @@ two cycles later (through the node's input and output registers).
      - copied from request to response
    * - 47:32
      - address
-     - register word address
+     - register word address, copied from the request to the response
    * - 31:0
      - data
-     - write data; read data in a read's response, write data in a write's
+     - write data; read data in a read's response, write data in a write's, and zero in a response with error set
 
 A request with response 0 and node equal to ``ring_node_id`` is taken off the
 ring and answered by one response, sent in the first cycle in which no word is
 passed on. All other words are passed on. The node serves one request at a
 time: a request that arrives while an earlier one is unanswered is discarded,
-and the next response has overrun set. A request is answered with error set,
+and the next response has overrun set. A request that arrives two ring cycles
+before a response leaves is discarded, and overrun is set in the response after
+that one. A request is answered with error set,
 and not performed, when the core is in reset or sweeping, or when the core
 enters reset while it is in flight. Because the core's busy flag reaches the
 ring node through a synchronizer, requests are still answered with error for
@@ -509,7 +519,7 @@ ignore writes. Reset values apply after a core reset.
    * - 0x0002
      - ``BURST``
      - RW
-     - 2:0 ``max_rows`` (2): BurstMax in rows of 128 bytes, 1 to 4, other values read back as written and act as 4; 14:8 ``short_words`` (8): BurstShort in 8-byte words, 4 to 64, values outside act as the nearest limit
+     - 2:0 ``max_rows`` (2): BurstMax in rows of 128 bytes, 1 to 4, other values act as 4; 14:8 ``short_words`` (8): BurstShort in 8-byte words, 4 to 64, values outside act as the nearest limit
    * - 0x0003
      - ``WHEEL_TICK``
      - RW
@@ -566,6 +576,10 @@ ignore writes. Reset values apply after a core reset.
      - ``CAL_ENTRY``
      - RW
      - 6 ``none``, 5:0 ``channel``; reset: channel e for e below ``CHANNELS``, else none
+
+A field reads back as written, and a value outside its range acts as stated.
+In the channel registers (``0x0100 + c`` to ``0x0400 + c``), c is below
+``CHANNELS``, and the addresses of other channels are unmapped.
 
 Counters count up by one per event and hold at all ones. A ring write to a
 counter sets it to the written value. When a ring write and a hardware update

@@ -221,7 +221,8 @@ Registers
      - 10 credit negative, the complement of ``credit_ok[c]``
      - 0
 
-Channels at or above ``CHANNELS`` are not held and read as zero. A write to
+Channels at or above ``CHANNELS`` are not held, and their addresses are
+unmapped. A write to
 ``CH_RATE`` or ``CH_BURST`` is held in a staging register. It takes effect
 in the cycle in which a recheck of its channel issues, within a few cycles.
 The recheck brings the credit up to date at the old values, so the new ones

@@ -186,7 +186,8 @@ A burst control word is placed only when all of these hold:
 - the channel's XON bit, registered one cycle earlier in the packer, is set
 - the burst is not cancelled
 - at least BurstShort words stand between the slot and the previous burst
-  control word, counting data and idle control words
+  control word placed, also one that a cancel then turned idle, counting data
+  and idle control words
 - every row of the burst has landed, or at least 16 of its words are usable
   and its next row lands in this cycle or the next
 

@@ -49,7 +49,8 @@ Ticks and releases
 A cycle counter runs from 0 to ``wheel_tick - 1``. At its last count the next
 cycle becomes the first cycle of a new tick, and ``now_tick`` advances by one
 at that edge, modulo 256. A value of ``wheel_tick`` changed in mid tick ends
-that tick once the counter reaches the new last count.
+that tick once the counter reaches the new last count, or at once when the
+counter is already past it.
 
 In the first cycle of the tick whose position is n, slot n is read and, in
 the same cycle, cleared by a write of zeros with a full mask. The macro
