@@ -262,7 +262,10 @@ module era_pacer #(
     end
   end
 
-  assign commit = consumed && cand_settle;
+  // a charge of the staged channel commits the write too, because a recheck
+  // chosen ahead never issues while the channel is charged in every read slot;
+  // the charge also brings the credit up to date at the old values
+  assign commit = (consumed && cand_settle) || (staged_valid && charge_valid && charge_channel == staged_channel);
 
   // per-channel state
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
@@ -281,6 +284,7 @@ module era_pacer #(
     logic        arrive;
     logic        trusted;
     logic        decided;
+    logic        charged;
     logic        s4_hit;
 
     assign rate_write = commit && !staged_burst && staged_channel == c;
@@ -342,6 +346,7 @@ module era_pacer #(
     assign arrive = release_valid && release_map[c];
     assign trusted = arrive && waiting[c] && exact[c] && due_q == now_tick;
     assign decided = s2_decides && s2_channel == c;
+    assign charged = charge_valid && charge_channel == c;
     assign s4_hit = s4_valid && s4_channel == c;
 
     always_ff @(posedge clk) begin
@@ -378,7 +383,8 @@ module era_pacer #(
           exact[c] <= 1'b0;
         end
 
-        pending[c] <= (pending[c] && !recheck_taken[c])
+        // a charge decides as a recheck does, so it takes the pending one
+        pending[c] <= (pending[c] && !recheck_taken[c] && !charged)
                     || (arrive && waiting[c] && !trusted)
                     || (s4_hit && s4_blocked);
       end

@@ -143,6 +143,13 @@ is not yet stored when the charge reads the credit. A refund of the charged
 channel that is waiting to issue in that cycle is added into the charge as
 well and leaves the queue.
 
+While a channel is charged in every read slot, an operation of that channel
+can be chosen ahead only between two charges, and it then meets the next
+charge and does not issue. A charge therefore stands in for each of them. A
+refund is added into the charge as above, and the charge counts as the
+channel's scrub and as its pending recheck. It also commits a staged table
+write of its channel (see Registers).
+
 Eligibility
 ~~~~~~~~~~~
 
@@ -223,12 +230,13 @@ Registers
 
 Channels at or above ``CHANNELS`` are not held and read as zero. A write to
 ``CH_RATE`` or ``CH_BURST`` is held in a staging register. It takes effect
-in the cycle in which a recheck of its channel issues, within a few cycles.
-The recheck brings the credit up to date at the old values, so the new ones
-count from then on, and it schedules a waiting channel again with the new
-reciprocal. A read in those few cycles returns the old value. Ring writes
-come tens of cycles apart, and an assertion checks that a second table write
-never arrives before the first has taken effect.
+in the cycle in which a recheck or a charge of its channel issues, within a
+few cycles. Either operation brings the credit up to date at the old values,
+so the new ones count from then on, and a channel whose credit is still
+negative is scheduled again with the new reciprocal. A read in those few
+cycles returns the old value. Ring writes come tens of cycles apart, and an
+assertion checks that a second table write never arrives before the first has
+taken effect.
 
 State
 ~~~~~
