@@ -357,7 +357,10 @@ of a valid cycle that holds no data word holds an idle control word. The first
 control word after a burst carries that burst's EOP_Format. Every other
 control word carries ``0000``, except as the cancel rule below says. When a
 burst ends and no further burst is ready, its EOP_Format is sent in an idle
-control word at once, without waiting for more traffic.
+control word at once, without waiting for more traffic. After a burst that
+is shorter than ``BURST.short_words`` words, the block goes on sending idle
+control words until the spacing below is met, also when nothing is queued, so
+that a later burst does not wait for it.
 
 A burst carries the data of one packet only. It holds at most BurstMax bytes
 (register ``BURST.max_rows``, 128 bytes per row) and ends early at the end of

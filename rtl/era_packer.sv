@@ -298,6 +298,7 @@ module era_packer (
   logic [3:0] tail_eop;
   logic [3:0] tail_eop_tag;
   logic [6:0] gap_need;
+  logic       gap_owed;
   logic       gap_ok;
   logic [2:0] head_slot;
   logic       place_head;
@@ -307,7 +308,6 @@ module era_packer (
   logic [2:0] new_count;
   logic       new_ends;
   logic       new_eop_here;
-  logic       gap_wait;
   logic       form_valid;
   logic       load;
   ptr_t       start_line;
@@ -336,7 +336,8 @@ module era_packer (
     tail_eop_tag = current_ends ? current_tag : held_tag;
 
     // burst spacing
-    gap_need = (burst_short_words > gap_words) ? burst_short_words - gap_words : 7'd0;
+    gap_owed = burst_short_words > gap_words;
+    gap_need = gap_owed ? burst_short_words - gap_words : 7'd0;
     gap_ok = gap_need <= 7'd7;
     head_slot = (gap_need[2:0] > current_count[2:0]) ? gap_need[2:0] : current_count[2:0];
 
@@ -355,9 +356,10 @@ module era_packer (
     new_ends = place_head && queue_complete[0] && queue_words[0] <= {4'd0, new_room};
     new_eop_here = new_ends && queue_words[0] < {4'd0, new_room};
 
-    // idle words are sent to open the spacing for a waiting burst
-    gap_wait = !stall && (head_ready || start_ready) && slot_free && !gap_ok;
-    form_valid = !stall && (current_count != 4'd0 || place_head || place_start || tail_eop_valid || gap_wait);
+    // idle cycles are formed until the spacing is met, also with nothing
+    // queued, as the spacing counts only formed cycles and a later burst
+    // would otherwise wait for it
+    form_valid = !stall && (current_count != 4'd0 || place_head || place_start || tail_eop_valid || gap_owed);
     load = accepted && form_valid;
   end
 

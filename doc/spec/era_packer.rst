@@ -196,9 +196,11 @@ current burst still runs out of usable words before its end, the packer forms
 no cycle until the words arrive, and ``pcs_valid`` is low meanwhile. No other
 word is ever placed between a burst's words.
 
-When a burst waits only for spacing, the packer sends cycles of idle control
-words so that the spacing can grow. Otherwise a cycle without data, control
-word or EOP_Format to send is not formed.
+The spacing counts only the words of the cycles that the packer forms. After
+a burst shorter than BurstShort, the packer therefore forms cycles of idle
+control words until BurstShort is met, also when nothing is queued, so that a
+later burst does not wait for the spacing. Otherwise a cycle without data,
+control word or EOP_Format to send is not formed.
 
 ``read_room`` is set when the ring, counted from the first line still needed
 by the plan or by the planner, has room for two lines for every read in flight
