@@ -57,13 +57,13 @@
       "+test=workload",
       "+test=latency",
       "+test=xoff",
-      "+test=cancel",
+      "+test=cancel,calendar",
       "+test=pool",
       "+test=pacing",
-      "+test=calendar",
       "+test=bursts",
       "+test=resets",
-      "+test=malformed,late",
+      "+test=malformed",
+      "+test=late",
       "+test=ring",
       "+test=single"
     ]

@@ -57,15 +57,15 @@
       "+test=workload",
       "+test=latency",
       "+test=xoff",
-      "+test=cancel",
+      "+test=cancel,calendar",
       "+test=isolation",
       "+test=bound",
       "+test=upper",
       "+test=pacing",
-      "+test=calendar",
       "+test=bursts",
       "+test=resets",
-      "+test=malformed,late"
+      "+test=malformed",
+      "+test=late"
     ],
     "defines": {
       "BRENTA_ERA_C64": "1"

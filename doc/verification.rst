@@ -127,10 +127,11 @@ Runs
 
 Each run is selected with ``+test=NAME``, and a list of names separated by
 commas runs them one after another in one simulation. Sign-off allows twelve
-runs, so ``late`` shares its simulation with ``malformed``
-(``+test=malformed,late``). Together the twelve runs simulate about
-216,000 core cycles at 48 channels and 224,000 at 64, and take about 18 s and
-26 s of simulation on one core (the benches of signoff-9 and signoff-c64-3).
+runs. ``late`` has a simulation of its own, so that its failure at 48
+channels stands for itself alone, and ``cancel`` and ``calendar`` share one
+(``+test=cancel,calendar``). Together the twelve runs simulate about
+216,000 core cycles at 48 channels and 224,000 at 64, in about 13 s and 15 s
+(``rtl_simulation_s`` of sign-off's bench check).
 
 .. list-table::
    :header-rows: 1
@@ -422,10 +423,10 @@ scan ports are 70 bits wide, and the testbench drives random data on them as
 at 48 channels.
 
 Its twelve runs are listed in ``designs/brenta_era_c64.json``. Nine of them
-are the block's runs of the same names, unchanged, at 64 channels, and
-``malformed`` shares its simulation with ``late`` as at 48 channels. The
-block's ``pool``, ``single`` and ``ring`` runs give way to three runs of the
-derivative's own, which keep their checks:
+are the block's runs of the same names, unchanged, at 64 channels, with
+``cancel`` and ``calendar`` in one simulation and ``late`` in its own as at
+48 channels. The block's ``pool``, ``single`` and ``ring`` runs give way to
+three runs of the derivative's own, which keep their checks:
 
 .. list-table::
    :header-rows: 1
