@@ -267,8 +267,9 @@ package era_model_pkg;
       return (channel_count > 48) ? 1 : 4;
     endfunction
 
+    // below 3 rows the pool rule acts on 3, though the field reads back as written
     function int reserve();
-      return pool_cfg[12:8];
+      return (pool_cfg[12:8] < 3) ? 3 : int'(pool_cfg[12:8]);
     endfunction
 
     function int share(int c);

@@ -147,6 +147,11 @@ module brenta_era_tb;
   beat_t directed [$];
   longint directed_start;
   logic [63:0] afull_history [5];
+  bit sweep_history [5];
+  longint ready_after_reset;
+  bit sweep_hold;
+  bit rotate;
+  int rotate_next;
   longint pair_first;
   longint short_write;
 
@@ -392,9 +397,10 @@ module brenta_era_tb;
 
   // core cycle
 
+  // ing_afull held high through the reset and the wheel sweep opens no breach window
   function automatic bit afull_held(int c);
     for (int k = 1; k <= registers.breach_cycles(); k++) begin
-      if (!afull_history[k][c]) begin
+      if (!afull_history[k][c] || sweep_history[k]) begin
         return 0;
       end
     end
@@ -496,6 +502,12 @@ module brenta_era_tb;
     int threshold;
     bit must_high;
     bit must_low;
+    int missed_high;
+    int missed_low;
+    string first_high;
+    string first_low;
+    missed_high = 0;
+    missed_low = 0;
     guarantee = registers.guarantee();
     reserve = registers.reserve();
     sum_low = 0;
@@ -553,12 +565,18 @@ module brenta_era_tb;
       afull_high_run[c] = must_high ? afull_high_run[c] + 1 : 0;
       afull_low_run[c] = must_low ? afull_low_run[c] + 1 : 0;
       if (afull_high_run[c] > 8 && !ing_afull[c]) begin
-        fail($sformatf("ing_afull[%0d] low with at least %0d rows held and at most %0d unreserved rows free", c,
-                       rows_low[c], unreserved_most));
+        if (missed_high == 0) begin
+          first_high = $sformatf("ing_afull[%0d] low with at least %0d rows held and at most %0d unreserved rows free",
+                                 c, rows_low[c], unreserved_most);
+        end
+        missed_high++;
         afull_high_run[c] = -1000000;
       end
       if (afull_low_run[c] > 8 && ing_afull[c]) begin
-        fail($sformatf("ing_afull[%0d] high with at most %0d rows held", c, rows_high[c]));
+        if (missed_low == 0) begin
+          first_low = $sformatf("ing_afull[%0d] high with at most %0d rows held", c, rows_high[c]);
+        end
+        missed_low++;
         afull_low_run[c] = -1000000;
       end
 
@@ -570,6 +588,14 @@ module brenta_era_tb;
         held_below++;
         below_run[c] = -1000000;
       end
+    end
+
+    // one line for all channels that miss in the same cycle
+    if (missed_high > 0) begin
+      fail((missed_high > 1) ? $sformatf("%s, and on %0d more channels", first_high, missed_high - 1) : first_high);
+    end
+    if (missed_low > 0) begin
+      fail((missed_low > 1) ? $sformatf("%s, and on %0d more channels", first_low, missed_low - 1) : first_low);
     end
   endfunction
 
@@ -613,8 +639,13 @@ module brenta_era_tb;
     ready_now = ing_ready;
     for (int k = history_depth; k > 0; k--) begin
       afull_history[k] = afull_history[k - 1];
+      sweep_history[k] = sweep_history[k - 1];
     end
     afull_history[0] = ing_afull;
+    if (reset_release > reset_assert && ready_after_reset < 0 && ing_ready) begin
+      ready_after_reset = cycle;
+    end
+    sweep_history[0] = reset_release < reset_assert || ready_after_reset < 0;
     if (cycle == reset_assert + 4) begin
       flush_core();
       checks_on = 1;
@@ -748,6 +779,9 @@ module brenta_era_tb;
     b.valid = 0;
     offer = b;
     if (!core_up()) begin
+      if (sweep_hold && directed.size() != 0 && directed[0].at <= cycle) begin
+        offer = directed[0];
+      end
       return;
     end
     if (late_on) begin
@@ -788,7 +822,7 @@ module brenta_era_tb;
       end
     end
 
-    start = $urandom_range(channel_count - 1);
+    start = rotate ? rotate_next : $urandom_range(channel_count - 1);
     for (int k = 0; k < channel_count; k++) begin
       c = (start + k) % channel_count;
       if (!may_start_row(c)) begin
@@ -883,6 +917,7 @@ module brenta_era_tb;
         end
       end
     end else if (!offer.orphan) begin
+      rotate_next = (c + 1) % channel_count;
       gen_beat[c]++;
       if (gen_beat[c] == gen_beats[c]) begin
         gen_beats[c] = 0;
@@ -2578,6 +2613,7 @@ module brenta_era_tb;
   task automatic core_reset(int hold);
     core_rst_n = 1'b0;
     reset_assert = cycle;
+    ready_after_reset = -1;
     reset_assert_time = $realtime;
     run(hold);
     core_rst_n = 1'b1;
@@ -3693,6 +3729,233 @@ module brenta_era_tb;
     check_config_timing();
   endtask
 
+  // table write: CH_BURST of a channel charged in every read slot, then CH_RATE of another
+
+  task automatic test_table_write();
+    int d;
+    int c;
+    int tick;
+    longint charged;
+
+    drain();
+    quiet();
+    d = 42;
+    c = 7;
+
+    // two-beat packets back to back, each one row and one burst
+    traffic(d, d, 65, 128, 1);
+    source_on = 1;
+    run(400);
+    reg_write(ADDR_CH_BURST + 16'(d), 32'h0000_B018);
+    reg_write(ADDR_CH_RATE + 16'(c), {16'h1555, 16'h0C00});
+    reg_expect(ADDR_CH_RATE + 16'(c));
+    reg_expect(ADDR_CH_BURST + 16'(d));
+
+    // paced now, the channel starts from the new allowance
+    reg_write(ADDR_CH_CFG + 16'(d), registers.ch_cfg[d] | 32'h2);
+    tick = registers.tick();
+    bucket_cap[d] = 256 * (longint'(registers.allowance(d)) + 128 * registers.max_rows()) +
+                    registers.rate(d) * (1 + (32 + tick - 1) / tick);
+    bucket[d] = bucket_cap[d];
+    pace_check[d] = 1;
+    charged = stream.channel_charged[d];
+    run(300);
+    charged = stream.channel_charged[d] - charged;
+    note($sformatf("channel %0d paced with an allowance of %0d bytes is charged %0d bytes in 300 cycles", d,
+                   registers.allowance(d), charged));
+    if (charged < 8192) begin
+      fail($sformatf("channel %0d paced with an allowance of %0d bytes sends only %0d bytes in 300 cycles", d,
+                     registers.allowance(d), charged));
+    end
+
+    source_on = 0;
+    unpace(d);
+    drain();
+    reg_write(ADDR_CH_BURST + 16'(d), 32'd2048);
+    reg_write(ADDR_CH_RATE + 16'(c), 32'hFFFF_0100);
+    reg_expect(ADDR_CH_BURST + 16'(d));
+    reg_expect(ADDR_CH_RATE + 16'(c));
+  endtask
+
+  // first beat after a core reset, held at the west pins through the sweep
+
+  task automatic test_reset_first_beat();
+    int c;
+    int beats;
+    bit dropped;
+    longint start;
+
+    drain();
+    quiet();
+    c = spread(60);
+    dropped = 0;
+    for (int k = 0; k < 4; k++) begin
+      beats = k + 1;
+      core_reset(4 + k);
+      gen_packet[c]++;
+      for (int i = 0; i < beats; i++) begin
+        push_beat(c, gen_packet[c], i, i == 0, i == beats - 1, $urandom_range(63), 0, cycle + 1);
+      end
+      sweep_hold = 1;
+      directed_start = -1;
+      while (directed.size() != 0 && cycle < reset_release + 200) begin
+        step();
+      end
+      sweep_hold = 0;
+      if (directed_start < 0) begin
+        fail($sformatf("beat held through the sweep on channel %0d not taken", c));
+        dropped = 1;
+        break;
+      end
+      note($sformatf("packet of %0d beats on channel %0d taken %0d cycles after the release, ing_ready high from %0d",
+                     beats, c, directed_start - reset_release, ready_after_reset - reset_release));
+      start = cycle;
+      while (!queues.empty(c) && cycle < start + 60) begin
+        step();
+      end
+      if (!queues.empty(c)) begin
+        fail($sformatf("packet of %0d beats held through the sweep on channel %0d does not leave", beats, c));
+        dropped = 1;
+      end
+      wait_ring_served();
+      reg_expect(ADDR_DROP_BREACH);
+      run(8);
+    end
+
+    // the model still expects a dropped packet, and a reset clears both
+    if (dropped) begin
+      core_reset(4);
+    end
+    wait_ring_served();
+    keep_pool_bound();
+    drain();
+  endtask
+
+  // reserve below three rows: a compliant source of single-beat packets fills the pool with nothing leaving
+
+  task automatic test_low_reserve();
+    int settings [3][2] = '{'{1, 1}, '{1, 0}, '{0, 2}};
+    int guarantee;
+    int reserve;
+    int sent;
+    int held;
+    longint start;
+    logic [31:0] value;
+    logic [31:0] breaches;
+
+    drain();
+    quiet();
+    reg_write(ADDR_DROP_BREACH, 32'd0);
+    foreach (settings[i]) begin
+      guarantee = settings[i][0];
+      reserve = settings[i][1];
+      for (int c = 0; c < channel_count; c++) begin
+        if (registers.ch_cfg[c][24:16] != 9'd40) begin
+          reg_write(ADDR_CH_CFG + 16'(c), {registers.ch_cfg[c][31:25], 9'd40, registers.ch_cfg[c][15:0]});
+        end
+      end
+      reg_write(ADDR_CONTROL, 32'h0);
+      reg_write(ADDR_POOL_CFG, {19'd0, 5'(reserve), 4'd0, 4'(guarantee)});
+
+      // every channel in turn, until every ing_afull bit stays high
+      traffic(0, channel_count - 1, 1, 64, 1);
+      rotate = 1;
+      rotate_next = 0;
+      source_on = 1;
+      start = cycle;
+      while (!(&(afull_history[0] & afull_history[history_depth])) && cycle < start + 3000) begin
+        step();
+      end
+      source_on = 0;
+      rotate = 0;
+      run(20);
+      if (!(&ing_afull)) begin
+        fail($sformatf("guarantee %0d, reserve %0d: ing_afull %h with the pool filled", guarantee, reserve,
+                       ing_afull));
+      end
+
+      sent = 0;
+      for (int c = 0; c < channel_count; c++) begin
+        sent += queues.rows_lower(c, 0, 0);
+      end
+      reg_read(ADDR_POOL, value);
+      held = ROWS - int'(value[8:0]);
+      reg_read(ADDR_DROP_BREACH, breaches);
+      note($sformatf("guarantee %0d, reserve %0d: %0d rows sent, %0d held, DROP_BREACH %0d", guarantee, reserve,
+                     sent, held, breaches));
+      if (held != sent || breaches != registers.counter[COUNT_DROP_BREACH]) begin
+        fail($sformatf("guarantee %0d, reserve %0d: %0d of %0d rows of a compliant source lost, DROP_BREACH %0d",
+                       guarantee, reserve, sent - held, sent, breaches));
+
+        // the model still holds the lost rows, and a core reset clears both
+        core_reset(4);
+        wait_ring_served();
+        keep_pool_bound();
+        continue;
+      end
+      reg_write(ADDR_CONTROL, 32'h1);
+      drain();
+    end
+
+    // back to the reset values
+    core_reset(4);
+    wait_ring_served();
+    keep_pool_bound();
+  endtask
+
+  // a packet into an idle link after a short burst, with BurstShort above 15 words
+
+  task automatic test_short_latency();
+    int shorts [3] = '{16, 32, 64};
+    int lead [2] = '{8, 72};
+    int latency;
+    int worst;
+    int a;
+    int b;
+    longint start;
+
+    drain();
+    quiet();
+    worst = 0;
+    foreach (shorts[i]) begin
+      reg_write(ADDR_BURST, 32'(shorts[i] << 8 | 2));
+      foreach (lead[j]) begin
+        for (int phase = 0; phase < 2; phase++) begin
+          a = spread(8 * i + 4 * j + phase);
+          b = spread(63 - 8 * i - 4 * j - phase);
+          wait_idle(12);
+          push_packet(a, lead[j], cycle + 1);
+          run(170);
+          while (cycle % 2 != phase) begin
+            step();
+          end
+          watch_channel = b;
+          watch_seen = -1;
+          directed_start = -1;
+          push_packet(b, 128, cycle + 1);
+          start = cycle;
+          while (watch_seen < 0 && cycle < start + 60) begin
+            step();
+          end
+          latency = watch_seen - directed_start;
+          if (directed_start < 0 || watch_seen < 0) begin
+            fail($sformatf("no burst for the packet on channel %0d", b));
+          end else if (latency > 10) begin
+            fail($sformatf("BurstShort %0d words, %0d bytes sent before: burst control word of channel %0d after %0d cycles",
+                           shorts[i], lead[j], b, latency));
+          end
+          if (latency > worst) begin
+            worst = latency;
+          end
+          watch_channel = -1;
+          drain();
+        end
+      end
+    end
+    note($sformatf("worst latency after a short burst %0d cycles", worst));
+    reg_write(ADDR_BURST, 32'h0000_0802);
+  endtask
+
   // start-up
 
   initial begin
@@ -3783,8 +4046,13 @@ module brenta_era_tb;
     held_below = 0;
     late_on = 0;
     late_count = 0;
+    ready_after_reset = -1;
+    sweep_hold = 0;
+    rotate = 0;
+    rotate_next = 0;
     for (int k = 0; k < 5; k++) begin
       afull_history[k] = '1;
+      sweep_history[k] = 1;
     end
     for (int c = 0; c < all_channels; c++) begin
       min_bytes[c] = 64;
@@ -3864,6 +4132,10 @@ module brenta_era_tb;
       "bound": test_bound();
       "upper": test_upper();
       "late": test_late();
+      "table_write": test_table_write();
+      "reset_first_beat": test_reset_first_beat();
+      "low_reserve": test_low_reserve();
+      "short_latency": test_short_latency();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
