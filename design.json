@@ -58,10 +58,10 @@
       "+test=latency",
       "+test=xoff",
       "+test=cancel,calendar",
-      "+test=pool",
-      "+test=pacing",
-      "+test=bursts",
-      "+test=resets",
+      "+test=pool,low_reserve",
+      "+test=pacing,table_write",
+      "+test=bursts,short_latency",
+      "+test=resets,reset_first_beat",
       "+test=malformed",
       "+test=late",
       "+test=ring",

@@ -59,11 +59,11 @@
       "+test=xoff",
       "+test=cancel,calendar",
       "+test=isolation",
-      "+test=bound",
+      "+test=bound,low_reserve",
       "+test=upper",
-      "+test=pacing",
-      "+test=bursts",
-      "+test=resets",
+      "+test=pacing,table_write",
+      "+test=bursts,short_latency",
+      "+test=resets,reset_first_beat",
       "+test=malformed",
       "+test=late"
     ],
