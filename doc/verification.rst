@@ -47,8 +47,21 @@ The model contains:
 The source sends packets on random channels and interleaves them only at row
 boundaries. It starts a row on channel c only when ``ing_afull[c]`` was low
 in the previous cycle, which is the latest that the rule allows, so every run
-is a compliant source unless it breaches on purpose. The testbench stops a
-run after 20 errors and has a watchdog of 400 us of simulated time.
+is a compliant source unless it breaches on purpose. The cycles of the reset
+and the wheel sweep, up to the first cycle with ``ing_ready`` high, open no
+breach window, because the first beat after the sweep can be accepted
+whatever ``ing_afull`` showed before (interface, section "Resets"). The
+testbench stops a run after 20 errors and has a watchdog of 400 us of
+simulated time.
+
+Two rules that the interface does not give are held as decided:
+
+* a ``POOL_CFG.reserve`` below 3 rows acts as 3 in the pool rule and reads
+  back as written, and the model's pool rule uses it so;
+* after a burst shorter than BurstShort, with nothing queued, the packer may
+  send cycles of idle control words with ``pcs_valid`` high until the spacing
+  is met, and the spacing check counts the words sent with ``pcs_valid``
+  high, as it does for every burst.
 
 Checks in every cycle
 ---------------------
@@ -92,10 +105,11 @@ Checks in every cycle
      - bits at or above ``CHANNELS`` high in every cycle; all ones in reset
        and sweep; high when the lower bound of rows held has
        met the rule (``share - A``, or the guarantee with the unreserved free
-       rows down to ``POOL_CFG.reserve``) for 8 cycles, low when the upper
+       rows down to the reserve, at least 3) for 8 cycles, low when the upper
        bound has missed it for 8 cycles. The unreserved free rows are 256
        less the sum over all channels of the rows held or ``guarantee + A``,
-       whichever is more.
+       whichever is more. Channels that miss in the same cycle are reported
+       in one line.
    * - ``ing_ready``
      - low in reset and sweep, high by 133 cycles after the release; at other
        times low only within 16 cycles of a beat that did not arrive as a
@@ -129,8 +143,10 @@ Each run is selected with ``+test=NAME``, and a list of names separated by
 commas runs them one after another in one simulation. Sign-off allows twelve
 runs. ``late`` has a simulation of its own, so that its failure at 48
 channels stands for itself alone, and ``cancel`` and ``calendar`` share one
-(``+test=cancel,calendar``). Together the twelve runs simulate about
-216,000 core cycles at 48 channels and 224,000 at 64, in about 13 s and 15 s
+(``+test=cancel,calendar``). The four directed tests of open defects
+(section "Directed tests of open defects") run after existing runs in
+their simulations. Together the twelve runs simulate about 235,000 core
+cycles at 48 channels and 240,000 at 64, in about 15 s and 16 s
 (``rtl_simulation_s`` of sign-off's bench check).
 
 .. list-table::
@@ -410,6 +426,125 @@ channels (mutants-c64-1, below), whose runs printed, among others::
        0's ``due_q``, and the control mutant at line 354 that inverts the
        reset value of ``exact``
 
+Directed tests of open defects
+------------------------------
+
+Four tests hold the block to rules that the present RTL breaks. Each has a
+``+test`` name of its own, is written from the rule at the ports and
+registers, and runs last in the simulation of an existing run at both
+channel counts. Where they pass they take about 12,500 core cycles in all,
+most of them in ``low_reserve``, which writes the share of every channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - run
+     - drives
+     - checks
+     - rule
+   * - ``table_write``
+     - ``pacing,table_write``
+     - channel 42 with packets of two beats back to back, one row and one
+       burst each, so that it is charged in every read slot; after 400
+       cycles ``CH_BURST[42]`` written to 0xB018 and at once ``CH_RATE[7]``;
+       then channel 42 paced with its stream going on
+     - both registers read back as written; paced, channel 42 is charged at
+       least 8192 bytes in 300 cycles (its allowance is 45,080 bytes, and 128
+       before the write, as ``pacing`` left it) and keeps the bucket bound
+     - interface, section "Registers": a write to ``CH_RATE`` or
+       ``CH_BURST`` takes effect from the channel's next charge
+   * - ``reset_first_beat``
+     - ``resets,reset_first_beat``
+     - four core resets; through each the first beat of a packet of 1 to 4
+       beats on channel 45 (60 at 64 channels) waits at the pins with
+       ``ing_valid`` high
+     - the beat is taken when ``ing_ready`` rises, the packet leaves within
+       60 cycles, and ``DROP_BREACH`` stays 0
+     - interface, section "Resets": the cycle after the sweep the first beat
+       can be accepted
+   * - ``low_reserve``
+     - ``pool,low_reserve``; ``bound,low_reserve`` at 64 channels
+     - share 40 rows on every channel and ``CONTROL.run`` 0; ``POOL_CFG``
+       guarantee 1 with reserve 1 and 0, and guarantee 0 with reserve 2;
+       single-beat packets to every channel in turn, one in each cycle that
+       ``ing_ready`` allows, a row started only when the channel's
+       ``ing_afull`` bit was low in the cycle before, until every bit stays
+       high
+     - ``POOL`` against the rows sent, ``DROP_BREACH`` at 0, all data
+       delivered once ``CONTROL.run`` is set
+     - interface, section "Ingress": a source that keeps the rule never
+       loses a beat while ``CHANNELS * (guarantee + A) + reserve`` is at
+       most 256 (193 at most here)
+   * - ``short_latency``
+     - ``bursts,short_latency``
+     - BurstShort 16, 32 and 64 words with BurstMax 2 rows; a packet of 8 or
+       72 bytes into an idle block, and 170 cycles later a 128-byte packet on
+       another channel, in both write-slot phases
+     - at most 10 cycles from the first beat at the pins to the burst control
+       word, and at least BurstShort words between burst control words
+     - interface, section "Latency", with ``BURST.short_words`` anywhere in
+       4 to 64
+
+On the present RTL ``reset_first_beat`` passes at 48 channels and the other
+results are failures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - 48 channels
+     - 64 channels
+   * - ``table_write``
+     - fails, the write to ``CH_BURST[42]`` is lost
+     - fails, the same
+   * - ``reset_first_beat``
+     - passes
+     - fails, the packet is dropped as a breach for every length
+   * - ``low_reserve``
+     - fails, 2, 3 and 1 rows lost
+     - fails, 2, 3 and 1 rows lost
+   * - ``short_latency``
+     - fails, 11 cycles at BurstShort 16 words, up to 17 at 64
+     - fails, the same
+
+The runs print, among other lines (48 channels unless marked)::
+
+   table_write:       %Error: era_pacer.sv:261: Assertion failed in brenta_era_tb.dut.u_pacer.one_staged_write: 'assert' failed.
+   table_write:       BENCH FAIL cycle 39469: register 032a reads 00000080, expected 0000b018
+   table_write:       BENCH FAIL cycle 39837: channel 42 paced with an allowance of 45080 bytes sends only 0 bytes in 300 cycles
+   reset_first_beat:  (64) BENCH FAIL cycle 11833: packet of 1 beats held through the sweep on channel 60 does not leave
+   reset_first_beat:  (64) BENCH FAIL cycle 11901: register 0009 reads 00000001, expected 00000000
+   low_reserve:       BENCH FAIL cycle 14562: guarantee 1, reserve 1: 2 of 258 rows of a compliant source lost, DROP_BREACH 2
+   low_reserve:       BENCH FAIL cycle 18789: guarantee 1, reserve 0: 3 of 259 rows of a compliant source lost, DROP_BREACH 3
+   short_latency:     BENCH FAIL cycle 20548: BurstShort 16 words, 8 bytes sent before: burst control word of channel 47 after 11 cycles
+   short_latency:     BENCH FAIL cycle 22322: BurstShort 64 words, 8 bytes sent before: burst control word of channel 35 after 17 cycles
+
+The assertion ``one_staged_write`` of the pacer stops the simulation at the
+``CH_RATE`` write, before the reads. The two ``table_write`` lines after it
+come from a scratch build with assertions off (``--no-assert``), which is how
+a netlist runs the test. In ``low_reserve`` the lost rows are the ones started
+in the three cycles between the pool rule and ``ing_afull`` at the pins, and
+the model's pool rule at a reserve of 3 also reports every ``ing_afull`` bit
+low for 8 cycles at reserves 1 and 0. After a lost row the test resets the
+core, which clears the block and the model alike, and goes on with the next
+setting. ``reset_first_beat`` does the same after a dropped packet.
+
+Each test was seen to pass at both channel counts on scratch copies of the
+RTL in the build folder, each with a local change that removes its defect:
+the pacer commits a staged table write at a charge of its channel, the first
+cycle after the sweep clears the ``ing_afull`` history of the row allowance,
+the pool rule compares with a reserve of at least 3, and the packer sends
+idle cycles while the spacing is open with nothing queued. With all four, the
+twelve runs pass at both channel counts but ``late`` at 48. These changes
+are checks of the tests, and not the mends of the RTL.
+
+While the tests fail, each run that holds one is a pending row of its level,
+and so are its runs on both netlists, ``coverage`` and ``mutants``. The row
+excuses the run as a whole, so a failure of ``pacing``, ``pool``, ``bound``
+or ``bursts`` (and of ``resets`` at 64 channels) in those simulations would
+not show in the verdict either. Each of them passes on its own.
+
 The 64-channel derivative
 -------------------------
 
@@ -424,9 +559,11 @@ at 48 channels.
 
 Its twelve runs are listed in ``designs/brenta_era_c64.json``. Nine of them
 are the block's runs of the same names, unchanged, at 64 channels, with
-``cancel`` and ``calendar`` in one simulation and ``late`` in its own as at
-48 channels. The block's ``pool``, ``single`` and ``ring`` runs give way to
-three runs of the derivative's own, which keep their checks:
+``cancel`` and ``calendar`` in one simulation, ``late`` in its own and the
+directed tests after ``pacing``, ``bursts`` and ``resets`` as at 48
+channels. The block's ``pool``, ``single`` and ``ring`` runs give way to
+three runs of the derivative's own, which keep their checks, and
+``low_reserve`` runs after ``bound``:
 
 .. list-table::
    :header-rows: 1
@@ -554,13 +691,14 @@ build folder, built and run as under Running with ``+test=late``:
        of ``ing_afull`` high
      - ``bench: first beat of a packet on channel 63 breaches ing_afull``
 
-All twelve runs pass at 64 channels. At the reset share of 9 rows the lone
-channel of ``isolation`` reaches 409.8 Gb/s, the output's limit for 128-byte
-bursts, where the earlier share of 8 rows gave 387.1 Gb/s (run record
-bench-c64-share-1). The block's ``pool`` run is not used at 64 channels
-because its breaches assume that ``ing_afull`` rises inside a packet of four
-beats, which holds for the block's share of 10 rows. The block's ``ring``
-run passes at 64 channels.
+At 64 channels ``late`` passes, and so does every other run except the four
+that hold a directed test (section "Directed tests of open defects"). At the
+reset share of 9 rows the lone channel of ``isolation`` reaches 409.8 Gb/s,
+the output's limit for 128-byte bursts, where the earlier share of 8 rows
+gave 387.1 Gb/s (run record bench-c64-share-1). The block's ``pool`` run is
+not used at 64 channels because its breaches assume that ``ing_afull`` rises
+inside a packet of four beats, which holds for the block's share of 10 rows.
+The block's ``ring`` run passes at 64 channels.
 
 The mutant check at 64 channels catches 29 of its 30 mutants (96.7%, bar
 85%) and 16 of the 20 control mutants (80%, bar 70%) in mutants-c64-1,
@@ -584,8 +722,9 @@ left is the block's own, ``afull_d1_q`` without ``rst`` (``era_queues`` line
    * - 592
      - ``issue_waiting | waiting[c]`` inverted
 
-With these runs nothing fails under the derivative's pending rows for
-``isolation`` and the mutants, and both rows were removed.
+The mutant figures above were taken before the directed tests, which now
+fail, so the derivative's ``coverage`` and ``mutants`` stand as pending rows
+with them.
 
 Running
 -------
