@@ -54,10 +54,11 @@ whatever ``ing_afull`` showed before (interface, section "Resets"). The
 testbench stops a run after 20 errors and has a watchdog of 400 us of
 simulated time.
 
-Two rules that the interface does not give are held as decided:
+The testbench also holds the block to two rules that the interface does not
+give:
 
 * a ``POOL_CFG.reserve`` below 3 rows acts as 3 in the pool rule and reads
-  back as written, and the model's pool rule uses it so;
+  back as written, and the model's pool rule does the same;
 * after a burst shorter than BurstShort, with nothing queued, the packer may
   send cycles of idle control words with ``pcs_valid`` high until the spacing
   is met, and the spacing check counts the words sent with ``pcs_valid``
