@@ -57,13 +57,13 @@
       "+test=workload",
       "+test=latency",
       "+test=xoff",
-      "+test=cancel",
-      "+test=pool",
-      "+test=pacing",
-      "+test=calendar",
-      "+test=bursts",
-      "+test=resets",
-      "+test=malformed,late",
+      "+test=cancel,calendar",
+      "+test=pool,low_reserve",
+      "+test=pacing,table_write",
+      "+test=bursts,short_latency",
+      "+test=resets,reset_first_beat",
+      "+test=malformed",
+      "+test=late",
       "+test=ring",
       "+test=single"
     ]
