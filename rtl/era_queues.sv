@@ -639,6 +639,18 @@ module era_queues #(
     end
   end
 
+  // keep the reset's ones out of the history: afull_q still shows them in the first cycle
+  // after core_busy falls, and the first beats after the sweep must be no breach
+  logic busy_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy_q <= 1'b1;
+    end else begin
+      busy_q <= core_busy;
+    end
+  end
+
   for (genvar c = 0; c < 64; c++) begin : g_flag
     if (c < CHANNELS) begin : g_used
       always_ff @(posedge clk) begin
@@ -653,7 +665,7 @@ module era_queues #(
           row_allowed_q[c] <= 1'b0;
         end else begin
           afull_q[c] <= afull_next[c];
-          afull_d1_q[c] <= afull_q[c];
+          afull_d1_q[c] <= afull_q[c] & !busy_q;
           if (SHORT_LOOP) begin
             row_allowed_q[c] <= !afull_d1_q[c] & (pool_free_next != 9'd0);
           end else begin

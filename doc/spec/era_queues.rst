@@ -201,8 +201,9 @@ hold, so it should be made while the free rows cover it.
 ``row_allowed[c]`` in cycle m is low when ``ing_afull[c]`` was high in each of
 cycles m-5 to m-2, the four cycles before the beat that is in the ingress
 input register in cycle m, or when no row is free in cycle m. The history is
-cleared while ``core_busy`` is high, so the first beats after the sweep are no
-breach.
+cleared while ``core_busy`` is high and takes nothing from the first cycle
+after it, when ``ing_afull`` still shows the ones of the reset, so the first
+beats after the sweep are no breach at either size.
 
 Read sequencer
 ~~~~~~~~~~~~~~
