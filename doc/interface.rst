@@ -216,11 +216,11 @@ A row is 128 bytes (two beats), and a packet always starts a new row. The
 allowance A is the number of rows that may still reach a channel after its
 ``ing_afull`` bit rises, 3 at 48 channels and 2 at 64. ``ing_afull[c]`` is
 high when channel c holds at least ``share - A`` rows, or when it holds at
-least ``POOL_CFG.guarantee`` rows and the unreserved free rows are down to
-``POOL_CFG.reserve``. Each channel that holds fewer than ``guarantee + A``
-rows reserves the difference (its guarantee and the allowance), and the
-unreserved free rows are the free rows less the sum of these reservations
-over all channels.
+least ``POOL_CFG.guarantee`` rows and the unreserved free rows are down to the
+reserve that ``POOL_CFG.reserve`` sets. Each channel that holds fewer than
+``guarantee + A`` rows reserves the difference (its guarantee and the
+allowance), and the unreserved free rows are the free rows less the sum of
+these reservations over all channels.
 
 If ``ing_afull[c]`` is high at the pins in cycle t, the source transfers no
 beat on channel c in cycle t+1 that starts a row. The beat that completes the
@@ -525,7 +525,7 @@ ignore writes. Reset values apply after a core reset.
    * - 0x0006
      - ``POOL_CFG``
      - RW
-     - 3:0 ``guarantee`` (2 at 48 channels, 1 at 64): rows per channel kept free of others; 12:8 ``reserve`` (8): rows kept for beats in flight
+     - 3:0 ``guarantee`` (2 at 48 channels, 1 at 64): rows per channel kept free of others; 12:8 ``reserve`` (8): rows kept for beats in flight, values below 3 act as 3; the value that acts is the reserve of the pool rule and its bound (Ingress)
    * - 0x0008
      - ``DROP_CHANNEL``
      - RW

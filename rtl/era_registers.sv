@@ -53,6 +53,9 @@ module era_registers #(
   localparam int ALLOWANCE = (CHANNELS > 48) ? 2 : 3;
   localparam logic [8:0] SHARE_RESET = 9'(LONE_ROWS + ALLOWANCE);
   localparam logic [3:0] GUARANTEE_RESET = (CHANNELS > 48) ? 4'd1 : 4'd2;
+  // The pool rule reaches the pins three cycles after the allocation that brings the unreserved
+  // rows down to the reserve, and the ingress can allocate three more rows in that time.
+  localparam logic [4:0] RESERVE_MIN = 5'd3;
 
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_CONTROL = 16'h0001;
@@ -186,6 +189,7 @@ module era_registers #(
   logic [6:0] short_words_q;
   logic [15:0] wheel_tick_q;
   logic [3:0] cal_pages_q;
+  logic [4:0] reserve_q;
 
   assign write_strobe = cfg_wr;
 
@@ -197,7 +201,7 @@ module era_registers #(
       wheel_tick_q <= 16'd16;
       cal_pages_q <= CAL_PAGES_RESET[3:0];
       pool_guarantee <= GUARANTEE_RESET;
-      pool_reserve <= 5'd8;
+      reserve_q <= 5'd8;
     end else if (write_strobe) begin
       if (cfg_addr == ADDR_CONTROL) begin
         run <= cfg_wdata[0];
@@ -214,7 +218,7 @@ module era_registers #(
       end
       if (cfg_addr == ADDR_POOL_CFG) begin
         pool_guarantee <= cfg_wdata[3:0];
-        pool_reserve <= cfg_wdata[12:8];
+        reserve_q <= cfg_wdata[12:8];
       end
     end
   end
@@ -237,6 +241,7 @@ module era_registers #(
     end else begin
       cal_pages = cal_pages_q;
     end
+    pool_reserve = (reserve_q < RESERVE_MIN) ? RESERVE_MIN : reserve_q;
   end
 
   // counters
@@ -302,7 +307,7 @@ module era_registers #(
       ADDR_BURST: local_rdata = {17'd0, short_words_q, 5'd0, max_rows_q};
       ADDR_WHEEL_TICK: local_rdata = {16'd0, wheel_tick_q};
       ADDR_CAL_PAGES: local_rdata = {28'd0, cal_pages_q};
-      ADDR_POOL_CFG: local_rdata = {19'd0, pool_reserve, 4'd0, pool_guarantee};
+      ADDR_POOL_CFG: local_rdata = {19'd0, reserve_q, 4'd0, pool_guarantee};
       ADDR_DROP_CHANNEL: local_rdata = counter[0];
       ADDR_DROP_BREACH: local_rdata = counter[1];
       ADDR_FORCED_END: local_rdata = counter[2];

@@ -191,9 +191,16 @@ come out of its own reservation. The same holds for a channel that refills
 through its guarantee while other channels hold many rows at XOFF, so every
 channel that refills at the same time is covered. The reserve covers the rows
 that channels at or above the level take while the pool rule itself is on its
-way, about four in all. The guarantees hold when ``CHANNELS`` x
-(``guarantee`` + 3) + ``reserve`` is at most 256. Beyond that bound, at 58
-channels or more, the largest guarantees can take the counter below its range.
+way. The rule reaches the pins three cycles after the allocation that brings
+the unreserved rows down to the reserve, and a source that keeps the rule can
+add at most three rows after that allocation at either size and with any
+guarantee. The ingress allocates in a read slot only when it allocated
+nothing in the write slot before, and its input and skid registers hold two
+beats at most. A ``POOL_CFG.reserve`` below 3 therefore acts as 3, which the
+registers pass on as ``pool_reserve``, while the field reads back as written.
+The guarantees hold when ``CHANNELS`` x (``guarantee`` + 3) + ``reserve`` is at
+most 256, with the reserve as it acts. Beyond that bound, at 58 channels or
+more, the largest guarantees can take the counter below its range.
 
 A raise of the guarantee reserves at once rows that other channels may still
 hold, so it should be made while the free rows cover it.
