@@ -479,9 +479,11 @@ passed on. All other words are passed on. The node serves one request at a
 time: a request that arrives while an earlier one is unanswered is discarded,
 and the next response has overrun set. A request is answered with error set,
 and not performed, when the core is in reset or sweeping, or when the core
-enters reset while it is in flight. Because the core's busy flag reaches the
-ring node through a synchronizer, requests are still answered with error for
-up to three ``ring_clk`` cycles after the sweep ends. A request to an unmapped address is
+enters reset before performing it. A request that the core has performed when
+it enters reset is answered either with its result and error clear or with
+error set. Because the core's busy flag reaches the ring node through a
+synchronizer, requests are still answered with error for up to three
+``ring_clk`` cycles after the sweep ends. A request to an unmapped address is
 performed as no operation and answered with error set and data zero. A write to a
 read-only register is ignored and answered without error.
 

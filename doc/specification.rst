@@ -221,6 +221,16 @@ reset. A ring reset drives the request low and leaves the core running; the
 core completes or drops the access in flight and returns its acknowledge to
 low, and the ring node starts no new access until it sees that.
 
+A core reset leaves the held response unchanged. The ring node may have seen
+the acknowledge before the reset and capture the response after it, and the
+response reaches the node's flops on paths that are timed to one core period
+only. The handshake model therefore lets a capture at the first ring edge
+after a core edge that changed the response take any value. With the response
+held it finds no error. With a reset that loads an error response it finds a
+read answered with error clear and a word other than its result, and ``make
+model`` passes only when that run reports this trace. The models run outside
+CI.
+
 Test
 ~~~~
 

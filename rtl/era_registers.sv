@@ -121,9 +121,6 @@ module era_registers #(
       ack_level <= 1'b0;
       cfg_wr <= 1'b0;
       cfg_rd <= 1'b0;
-      resp_rdata <= '0;
-      // the ring node may still see an acknowledge from before the reset
-      resp_error <= 1'b1;
     end else begin
       cfg_wr <= 1'b0;
       cfg_rd <= 1'b0;
@@ -143,8 +140,6 @@ module era_registers #(
         end
         default: begin
           if (!ack_level) begin
-            resp_rdata <= (access_write || !access_mapped) ? (access_mapped ? access_wdata : 32'h0) : bus_rdata;
-            resp_error <= !access_mapped;
             ack_level <= 1'b1;
           end else if (!req_sync) begin
             ack_level <= 1'b0;
@@ -152,6 +147,15 @@ module era_registers #(
           end
         end
       endcase
+    end
+  end
+
+  // A core reset leaves the held response as it is. The ring node may still capture it on an
+  // acknowledge that it saw before the reset, and its flops take these bits unsynchronized.
+  always_ff @(posedge clk) begin
+    if (!rst && (state == DONE) && !ack_level) begin
+      resp_rdata <= (access_write || !access_mapped) ? (access_mapped ? access_wdata : 32'h0) : bus_rdata;
+      resp_error <= !access_mapped;
     end
   end
 

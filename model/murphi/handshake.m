@@ -4,6 +4,8 @@ const
   RATIO_MIN: 8;
   RATIO_MAX: 9;
   SWEEP: 128;
+  -- false: a core reset loads the held response with an error response
+  RESET_KEEPS_RESPONSE: true;
 
 type
   request_t: 0..REQUESTS-1;
@@ -33,6 +35,7 @@ var
   reply_pending: boolean;
   reply_id: request_t;
   reply_error: boolean;
+  reply_right: boolean;
   ack_sync: sync_t;
   busy_sync: sync_t;
 
@@ -45,6 +48,7 @@ var
   seen_idle: boolean;
   result: result_t;
   result_id: request_t;
+  result_moved: boolean;
   req_sync: sync_t;
 
   -- bookkeeping
@@ -76,6 +80,9 @@ begin
   if !reply_error & !performed[reply_id] then
     error "access answered as done but not performed";
   endif;
+  if !reply_error & !reply_right then
+    error "access answered as done with a value that is not its result";
+  endif;
   if reply_error & performed[reply_id] & !reset_after[reply_id] then
     error "access performed but answered with error";
   endif;
@@ -83,6 +90,7 @@ begin
   reply_pending := false;
   undefine reply_id;
   undefine reply_error;
+  undefine reply_right;
 end;
 
 procedure abandon(id: request_t);
@@ -101,6 +109,7 @@ begin
   reply_pending := false;
   undefine reply_id;
   undefine reply_error;
+  undefine reply_right;
   ack_sync.first := false;
   ack_sync.out := false;
   busy_sync.first := false;
@@ -114,6 +123,7 @@ begin
   seen_idle := true;
   result := NO_RESULT;
   undefine result_id;
+  result_moved := false;
   req_sync.first := false;
   req_sync.out := false;
 
@@ -128,11 +138,21 @@ begin
   core_steps := 0;
 end;
 
+-- The core's response reaches the ring node's flops on paths bounded only to one core period, so
+-- a capture at the first ring edge after a core edge that changed it may take any value.
+
+function capture_overlaps(): boolean;
+begin
+  return !ring_reset & ring_state = RING_WAIT & !busy_sync.out & ack_sync.out & result_moved;
+end;
+
 -- ring_clk edge, with a request for this node arriving or a word to pass on
 
-ruleset arrive: boolean; pass: boolean; fast_ack: boolean; fast_busy: boolean do
+ruleset arrive: boolean; pass: boolean; fast_ack: boolean; fast_busy: boolean;
+        caught_error: boolean; caught_right: boolean do
   rule "ring clock"
     core_steps >= RATIO_MIN & (!arrive | (issued < REQUESTS & !ring_reset)) & (!ring_reset | !pass)
+    & (capture_overlaps() | (!caught_error & !caught_right))
   ==>
   var
     id: request_t;
@@ -153,6 +173,7 @@ ruleset arrive: boolean; pass: boolean; fast_ack: boolean; fast_busy: boolean do
         reply_pending := true;
         reply_id := req_id;
         reply_error := true;
+        reply_right := false;
         ring_state := RING_IDLE;
         undefine req_id;
       elsif !ack_sync.out then
@@ -165,6 +186,7 @@ ruleset arrive: boolean; pass: boolean; fast_ack: boolean; fast_busy: boolean do
         reply_pending := true;
         reply_id := req_id;
         reply_error := true;
+        reply_right := false;
         ring_state := RING_IDLE;
         undefine req_id;
       elsif ack_sync.out then
@@ -177,7 +199,13 @@ ruleset arrive: boolean; pass: boolean; fast_ack: boolean; fast_busy: boolean do
         req := false;
         reply_pending := true;
         reply_id := req_id;
-        reply_error := result = RESET_RESULT;
+        if result_moved then
+          reply_error := caught_error;
+          reply_right := caught_right;
+        else
+          reply_error := result = RESET_RESULT;
+          reply_right := result = RESULT;
+        endif;
         ring_state := RING_IDLE;
         undefine req_id;
       endif;
@@ -198,6 +226,7 @@ ruleset arrive: boolean; pass: boolean; fast_ack: boolean; fast_busy: boolean do
         reply_pending := true;
         reply_id := id;
         reply_error := true;
+        reply_right := false;
       else
         fate[id] := ACCEPTED;
         req_id := id;
@@ -218,6 +247,7 @@ ruleset fast: boolean; sweep_end: boolean do
   ==>
   begin
     core_steps := core_steps + 1;
+    result_moved := false;
     if core_reset then
       sample(req_sync, req, fast);
       return;
@@ -239,6 +269,7 @@ ruleset fast: boolean; sweep_end: boolean do
         performed[req_id] := true;
         result := RESULT;
         result_id := req_id;
+        result_moved := true;
         ack := true;
         core_state := CORE_DONE;
       endif;
@@ -272,8 +303,12 @@ begin
   core_state := CORE_IDLE;
   ack := false;
   seen_idle := false;
-  result := RESET_RESULT;
-  undefine result_id;
+  result_moved := false;
+  if !RESET_KEEPS_RESPONSE then
+    result_moved := result != RESET_RESULT;
+    result := RESET_RESULT;
+    undefine result_id;
+  endif;
   for r: request_t do
     if performed[r] then
       reset_after[r] := true;
@@ -287,6 +322,7 @@ rule "core reset released"
 begin
   core_steps := core_steps + 1;
   core_reset := false;
+  result_moved := false;
 end;
 
 rule "ring reset asserted"
@@ -308,6 +344,7 @@ begin
   reply_pending := false;
   undefine reply_id;
   undefine reply_error;
+  undefine reply_right;
 end;
 
 rule "ring reset released"
