@@ -206,6 +206,7 @@ module era_registers #(
       cal_pages_q <= CAL_PAGES_RESET[3:0];
       pool_guarantee <= GUARANTEE_RESET;
       reserve_q <= 5'd8;
+      pool_reserve <= 5'd8;
     end else if (write_strobe) begin
       if (cfg_addr == ADDR_CONTROL) begin
         run <= cfg_wdata[0];
@@ -223,6 +224,8 @@ module era_registers #(
       if (cfg_addr == ADDR_POOL_CFG) begin
         pool_guarantee <= cfg_wdata[3:0];
         reserve_q <= cfg_wdata[12:8];
+        // the acting value has flops of its own, so that the pool rule compares against a flop
+        pool_reserve <= (cfg_wdata[12:8] < RESERVE_MIN) ? RESERVE_MIN : cfg_wdata[12:8];
       end
     end
   end
@@ -245,7 +248,6 @@ module era_registers #(
     end else begin
       cal_pages = cal_pages_q;
     end
-    pool_reserve = (reserve_q < RESERVE_MIN) ? RESERVE_MIN : reserve_q;
   end
 
   // counters
