@@ -53,6 +53,9 @@ module era_registers #(
   localparam int ALLOWANCE = (CHANNELS > 48) ? 2 : 3;
   localparam logic [8:0] SHARE_RESET = 9'(LONE_ROWS + ALLOWANCE);
   localparam logic [3:0] GUARANTEE_RESET = (CHANNELS > 48) ? 4'd1 : 4'd2;
+  // The pool rule reaches the pins three cycles after the allocation that brings the unreserved
+  // rows down to the reserve, and the ingress can allocate three more rows in that time.
+  localparam logic [4:0] RESERVE_MIN = 5'd3;
 
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_CONTROL = 16'h0001;
@@ -118,9 +121,6 @@ module era_registers #(
       ack_level <= 1'b0;
       cfg_wr <= 1'b0;
       cfg_rd <= 1'b0;
-      resp_rdata <= '0;
-      // the ring node may still see an acknowledge from before the reset
-      resp_error <= 1'b1;
     end else begin
       cfg_wr <= 1'b0;
       cfg_rd <= 1'b0;
@@ -140,8 +140,6 @@ module era_registers #(
         end
         default: begin
           if (!ack_level) begin
-            resp_rdata <= (access_write || !access_mapped) ? (access_mapped ? access_wdata : 32'h0) : bus_rdata;
-            resp_error <= !access_mapped;
             ack_level <= 1'b1;
           end else if (!req_sync) begin
             ack_level <= 1'b0;
@@ -149,6 +147,15 @@ module era_registers #(
           end
         end
       endcase
+    end
+  end
+
+  // A core reset leaves the held response as it is. The ring node may still capture it on an
+  // acknowledge that it saw before the reset, and its flops take these bits unsynchronized.
+  always_ff @(posedge clk) begin
+    if (!rst && (state == DONE) && !ack_level) begin
+      resp_rdata <= (access_write || !access_mapped) ? (access_mapped ? access_wdata : 32'h0) : bus_rdata;
+      resp_error <= !access_mapped;
     end
   end
 
@@ -186,6 +193,7 @@ module era_registers #(
   logic [6:0] short_words_q;
   logic [15:0] wheel_tick_q;
   logic [3:0] cal_pages_q;
+  logic [4:0] reserve_q;
 
   assign write_strobe = cfg_wr;
 
@@ -197,6 +205,7 @@ module era_registers #(
       wheel_tick_q <= 16'd16;
       cal_pages_q <= CAL_PAGES_RESET[3:0];
       pool_guarantee <= GUARANTEE_RESET;
+      reserve_q <= 5'd8;
       pool_reserve <= 5'd8;
     end else if (write_strobe) begin
       if (cfg_addr == ADDR_CONTROL) begin
@@ -214,7 +223,9 @@ module era_registers #(
       end
       if (cfg_addr == ADDR_POOL_CFG) begin
         pool_guarantee <= cfg_wdata[3:0];
-        pool_reserve <= cfg_wdata[12:8];
+        reserve_q <= cfg_wdata[12:8];
+        // the acting value has flops of its own, so that the pool rule compares against a flop
+        pool_reserve <= (cfg_wdata[12:8] < RESERVE_MIN) ? RESERVE_MIN : cfg_wdata[12:8];
       end
     end
   end
@@ -302,7 +313,7 @@ module era_registers #(
       ADDR_BURST: local_rdata = {17'd0, short_words_q, 5'd0, max_rows_q};
       ADDR_WHEEL_TICK: local_rdata = {16'd0, wheel_tick_q};
       ADDR_CAL_PAGES: local_rdata = {28'd0, cal_pages_q};
-      ADDR_POOL_CFG: local_rdata = {19'd0, pool_reserve, 4'd0, pool_guarantee};
+      ADDR_POOL_CFG: local_rdata = {19'd0, reserve_q, 4'd0, pool_guarantee};
       ADDR_DROP_CHANNEL: local_rdata = counter[0];
       ADDR_DROP_BREACH: local_rdata = counter[1];
       ADDR_FORCED_END: local_rdata = counter[2];
