@@ -54,16 +54,6 @@ whatever ``ing_afull`` showed before (interface, section "Resets"). The
 testbench stops a run after 20 errors and has a watchdog of 400 us of
 simulated time.
 
-The testbench also holds the block to two rules that the interface does not
-give:
-
-* a ``POOL_CFG.reserve`` below 3 rows acts as 3 in the pool rule and reads
-  back as written, and the model's pool rule does the same;
-* after a burst shorter than BurstShort, with nothing queued, the packer may
-  send cycles of idle control words with ``pcs_valid`` high until the spacing
-  is met, and the spacing check counts the words sent with ``pcs_valid``
-  high, as it does for every burst.
-
 Checks in every cycle
 ---------------------
 
@@ -144,8 +134,8 @@ Each run is selected with ``+test=NAME``, and a list of names separated by
 commas runs them one after another in one simulation. Sign-off allows twelve
 runs. ``late`` has a simulation of its own, so that its failure at 48
 channels stands for itself alone, and ``cancel`` and ``calendar`` share one
-(``+test=cancel,calendar``). The four directed tests of open defects
-(section "Directed tests of open defects") run after existing runs in
+(``+test=cancel,calendar``). The four directed tests of mended defects
+(section "Directed tests of mended defects") run after existing runs in
 their simulations. Together the twelve runs simulate about 235,000 core
 cycles at 48 channels and 240,000 at 64, in about 15 s and 16 s
 (``rtl_simulation_s`` of sign-off's bench check).
@@ -427,13 +417,13 @@ channels (mutants-c64-1, below), whose runs printed, among others::
        0's ``due_q``, and the control mutant at line 354 that inverts the
        reset value of ``exact``
 
-Directed tests of open defects
-------------------------------
+Directed tests of mended defects
+--------------------------------
 
-Four tests hold the block to rules that the present RTL breaks. Each has a
-``+test`` name of its own, is written from the rule at the ports and
+Four tests hold the block to rules that the RTL of release 1.2 broke. Each
+has a ``+test`` name of its own, is written from the rule at the ports and
 registers, and runs last in the simulation of an existing run at both
-channel counts. Where they pass they take about 12,500 core cycles in all,
+channel counts. They take about 12,500 core cycles in all,
 most of them in ``low_reserve``, which writes the share of every channel.
 
 .. list-table::
@@ -487,64 +477,10 @@ most of them in ``low_reserve``, which writes the share of every channel.
      - interface, section "Latency", with ``BURST.short_words`` anywhere in
        4 to 64
 
-On the present RTL ``reset_first_beat`` passes at 48 channels and the other
-results are failures:
-
-.. list-table::
-   :header-rows: 1
-
-   * - test
-     - 48 channels
-     - 64 channels
-   * - ``table_write``
-     - fails, the write to ``CH_BURST[42]`` is lost
-     - fails, the same
-   * - ``reset_first_beat``
-     - passes
-     - fails, the packet is dropped as a breach for every length
-   * - ``low_reserve``
-     - fails, 2, 3 and 1 rows lost
-     - fails, 2, 3 and 1 rows lost
-   * - ``short_latency``
-     - fails, 11 cycles at BurstShort 16 words, up to 17 at 64
-     - fails, the same
-
-The runs print, among other lines (48 channels unless marked)::
-
-   table_write:       %Error: era_pacer.sv:261: Assertion failed in brenta_era_tb.dut.u_pacer.one_staged_write: 'assert' failed.
-   table_write:       BENCH FAIL cycle 39469: register 032a reads 00000080, expected 0000b018
-   table_write:       BENCH FAIL cycle 39837: channel 42 paced with an allowance of 45080 bytes sends only 0 bytes in 300 cycles
-   reset_first_beat:  (64) BENCH FAIL cycle 11833: packet of 1 beats held through the sweep on channel 60 does not leave
-   reset_first_beat:  (64) BENCH FAIL cycle 11901: register 0009 reads 00000001, expected 00000000
-   low_reserve:       BENCH FAIL cycle 14562: guarantee 1, reserve 1: 2 of 258 rows of a compliant source lost, DROP_BREACH 2
-   low_reserve:       BENCH FAIL cycle 18789: guarantee 1, reserve 0: 3 of 259 rows of a compliant source lost, DROP_BREACH 3
-   short_latency:     BENCH FAIL cycle 20548: BurstShort 16 words, 8 bytes sent before: burst control word of channel 47 after 11 cycles
-   short_latency:     BENCH FAIL cycle 22322: BurstShort 64 words, 8 bytes sent before: burst control word of channel 35 after 17 cycles
-
-The assertion ``one_staged_write`` of the pacer stops the simulation at the
-``CH_RATE`` write, before the reads. The two ``table_write`` lines after it
-come from a scratch build with assertions off (``--no-assert``), which is how
-a netlist runs the test. In ``low_reserve`` the lost rows are the ones started
-in the three cycles between the pool rule and ``ing_afull`` at the pins, and
-the model's pool rule at a reserve of 3 also reports every ``ing_afull`` bit
-low for 8 cycles at reserves 1 and 0. After a lost row the test resets the
-core, which clears the block and the model alike, and goes on with the next
-setting. ``reset_first_beat`` does the same after a dropped packet.
-
-Each test was seen to pass at both channel counts on scratch copies of the
-RTL in the build folder, each with a local change that removes its defect:
-the pacer commits a staged table write at a charge of its channel, the first
-cycle after the sweep clears the ``ing_afull`` history of the row allowance,
-the pool rule compares with a reserve of at least 3, and the packer sends
-idle cycles while the spacing is open with nothing queued. With all four, the
-twelve runs pass at both channel counts but ``late`` at 48. These changes
-are checks of the tests, and not the mends of the RTL.
-
-While the tests fail, each run that holds one is a pending row of its level,
-and so are its runs on both netlists, ``coverage`` and ``mutants``. The row
-excuses the run as a whole, so a failure of ``pacing``, ``pool``, ``bound``
-or ``bursts`` (and of ``resets`` at 64 channels) in those simulations would
-not show in the verdict either. Each of them passes on its own.
+On the RTL of release 1.2 ``reset_first_beat`` passed at 48 channels and
+failed at 64, and the other three failed at both channel counts; run record
+bench-defects-1 gives the lines that they printed. On the current RTL all four
+pass at both channel counts.
 
 The 64-channel derivative
 -------------------------
@@ -692,8 +628,7 @@ build folder, built and run as under Running with ``+test=late``:
        of ``ing_afull`` high
      - ``bench: first beat of a packet on channel 63 breaches ing_afull``
 
-At 64 channels ``late`` passes, and so does every other run except the four
-that hold a directed test (section "Directed tests of open defects"). At the
+At 64 channels ``late`` passes, and so does every other run. At the
 reset share of 9 rows the lone channel of ``isolation`` reaches 409.8 Gb/s,
 the output's limit for 128-byte bursts, where the earlier share of 8 rows
 gave 387.1 Gb/s (run record bench-c64-share-1). The block's ``pool`` run is
@@ -723,9 +658,6 @@ left is the block's own, ``afull_d1_q`` without ``rst`` (``era_queues`` line
    * - 592
      - ``issue_waiting | waiting[c]`` inverted
 
-The mutant figures above were taken before the directed tests, which now
-fail, so the derivative's ``coverage`` and ``mutants`` stand as pending rows
-with them.
 
 Running
 -------

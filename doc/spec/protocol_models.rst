@@ -119,7 +119,8 @@ held, and drops it when the request falls. Requests arrive at any ring edge,
 and one that finds the node busy is discarded. A response waits while words are
 passed on. A core reset and a ring reset can each be asserted at any edge of
 their own clock and last any number of edges, and a core reset is followed by
-the sweep of 128 cycles.
+the sweep of 128 cycles. A capture of the response at the first ring edge after
+a core edge that changed it takes any error bit and any value.
 
 .. list-table:: Handshake model sizes and checks
    :header-rows: 1
@@ -158,10 +159,15 @@ Both models are compiled with ``cc -O2 -mcx16`` and run on one thread.
      - 145 s
      - no error
    * - ``handshake.m``
-     - 2,790,094
-     - 11,247,665
-     - 27 s
+     - 2,764,931
+     - 11,087,578
+     - 30 s
      - no error
+   * - ``handshake.m``, a core reset loading an error response
+     - 23,874
+     - 80,376
+     - under 1 s
+     - the trace of decision 12, as expected
 
 Both models include the fixes below. The burst model was also run with one
 rule broken on purpose at a time, to see that its checks fail:
@@ -226,8 +232,11 @@ leave open. They are to be carried into the specification.
     ring reset can withdraw it.
 11. The ring node's synchronizers of the acknowledge and ``core_busy`` are not
     reset, like the core's synchronizer of the request.
-12. A core reset loads the held response with an error response instead of
-    clearing it.
+12. A core reset leaves the held response as it is and only drops the
+    acknowledge and raises ``core_busy``. A ring edge that captures the
+    response in the first ring cycle after a core edge that changed it can
+    take any value, so the response must not change while the node may
+    capture it.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
@@ -266,11 +275,16 @@ whose burst control word leaves before its third row is read. ``POOL.free``
 must read 256 after the traffic, and again with ``pcs_ready`` low for eight
 cycles from the burst's first read.
 
-**Response cleared by a core reset.** The core resets its response registers,
-while the acknowledge it raised can still be seen high through the ring node's
-synchronizer. The ring node then takes the reset value as the response, and a
-performed read is answered with data zero and error clear. The fix is decision
-12. Testbench: a ring read of ``ID``, with ``core_rst_n`` asserted between 0
+**Response changed by a core reset.** Under the rule that a core reset loads
+an error response into the held response, the model stops in 23,874 states.
+The core raises the acknowledge for a performed read, the node's
+synchronizers see the acknowledge high and ``core_busy`` low, the core reset
+takes effect at the last core edge before the next ring edge, and the node
+captures the changing response and answers with error clear and a wrong
+value. The fix is decision 12. ``make model-handshake-reset-error`` runs the
+model under that rule and passes only when it finds this trace. A two-state
+testbench cannot show the capture, so its run checks only the value.
+Testbench: a ring read of ``ID``, with ``core_rst_n`` asserted between 0
 and 24 core cycles after the core raises its acknowledge. The response must
 carry the ``ID`` value or have error set.
 
