@@ -138,7 +138,7 @@ $(STAMPS)/check_place.done: $(STAMPS)/check_place.inputs
 # placement: repair, detailed placement, timing repair
 place: $(STAMPS)/place.done
 
-RESIZE_HOOKS = flow/port_buffers.tcl
+RESIZE_HOOKS = flow/port_buffers.tcl flow/port_sites.tcl flow/port_sites_record.tcl
 
 $(STAMPS)/place.inputs: FORCE | $(STAMPS)/check_place.done
 	$(call require_hooks,$(RESIZE_HOOKS))

@@ -7,7 +7,9 @@ listed below with its fix and the bench run or flow run that covers it. Runs
 are named by the bench's ``+test`` argument. The second review's cases are
 numbered S1 to S6. The review of the post-route timing ECO of release 1.1
 gave E1 to E7, which are covered by layout and sign-off runs. The review of
-the 64-channel derivative's plan gave D1 to D5, and its closure D6 to D8.
+the 64-channel derivative's plan gave D1 to D5, and its closure D6 to D8 and
+D9. F1 to F5 are defects of the RTL of release 1.2 found at the ports of both
+levels against the interface, each mended in release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -326,3 +328,57 @@ the 64-channel derivative's plan gave D1 to D5, and its closure D6 to D8.
      - route-c64-4 (no buffer pulled off, 1,251 of 1,260 at their pins,
        ``compare-views`` passing at both levels); the floorplan check's test
        case with a buffer 20 um from its pin
+   * - D9
+     - The timing-driven repair inside global placement buffered an
+       unbuffered input itself, and its buffer, the only cell on the port
+       net, stayed 130 um from its pin (2 inputs at 48 channels, 54 at 64),
+       so the timing views lost that wire.
+     - serious
+     - The resize hook takes any buffer that is the only cell on a port net
+       to its pin, as it takes the port buffers.
+     - route-6 and route-c64-5 (floorplan check's port buffers). Hold
+       repair at global route still puts its buffer on the port net of
+       seven ``ing_data`` and four scan inputs at 64 channels, listed as
+       misses in the floorplan check
+   * - F1
+     - A ``CH_RATE`` or ``CH_BURST`` write to a channel charged in every
+       read slot never took effect, because its recheck was chosen only
+       between two charges and then lost the issue slot to the next charge,
+       and a second table write overwrote it.
+     - serious
+     - A charge of the staged channel commits the staged write, and takes a
+       pending recheck of its channel, as a recheck would.
+     - ``table_write`` at both levels (bench-defects-1)
+   * - F2
+     - At 64 channels the first beat after a core reset was dropped as a
+       breach, because the almost-full history took the reset's all ones in
+       the first cycle after the sweep.
+     - serious
+     - The history takes nothing from the first cycle after ``core_busy``
+       falls, at both channel counts.
+     - ``reset_first_beat`` at both levels (bench-defects-1)
+   * - F3
+     - With ``POOL_CFG.reserve`` below 3, a source that keeps the
+       ``ing_afull`` rule lost up to three rows, those started between the
+       pool rule's allocation and its bits at the pins.
+     - serious
+     - A reserve below 3 acts as 3 and reads back as written.
+     - ``low_reserve`` at both levels (bench-defects-1)
+   * - F4
+     - After a burst shorter than BurstShort, a packet into an idle block
+       waited for idle cycles that the packer formed only then, up to 17
+       cycles against the bound of 10.
+     - serious
+     - The packer forms idle cycles until BurstShort is met, also with
+       nothing queued.
+     - ``short_latency`` at both levels (bench-defects-1)
+   * - F5
+     - A core reset rewrote the held register response while the ring node
+       could capture it on an acknowledge seen before the reset, so a read
+       could be answered with error clear and a wrong value.
+     - serious
+     - A core reset leaves the held response as it is, and only drops the
+       acknowledge and raises ``core_busy``.
+     - the handshake model and ``make model-handshake-reset-error``
+       (specification, section "Protocol models"); a two-state simulation
+       cannot show it

@@ -34,15 +34,15 @@ check-floorplan: $(PLACED_DEF)
 # Port buffers that stand more than 4 um beyond the nearest row to their pins in the final layouts,
 # listed by level, so that the floorplan check fails on any other. Each is one of three kinds: a scan
 # pair over the north macro row, whose buffers detailed placement found no free site for within 7 to
-# 16 um of the row below; a repair buffer that took the port net from its port buffer (rebuffer,
-# load_slew); a hold buffer that hold repair put between the pin and its port buffer, beside the loads.
-# The block's layout is that of release 1.1 and stays as it is.
+# 16 um of the row below; a repair buffer that took the port net from its port buffer (rebuffer); a hold
+# buffer that hold repair at global route put between the pin and its port buffer, beside the loads
+# (route-c64-5).
 ifeq ($(LEVEL),brenta_era)
-PORT_BUFFER_MISSES ?= scan_in[46] scan_out[46] scan_in[47] scan_out[47] scan_in[48] scan_out[48] scan_in[49] \
-                      scan_out[49] scan_in[8] scan_in[13] scan_in[53] ing_data[400] ing_data[482]
+PORT_BUFFER_MISSES ?= scan_out[46] scan_out[47] scan_in[48] scan_out[48] scan_in[49] scan_out[49]
 else
-PORT_BUFFER_MISSES ?= scan_in[52] scan_out[50] scan_out[51] scan_out[52] scan_in[53] scan_out[53] scan_in[13] \
-                      scan_in[69] ing_data[202]
+PORT_BUFFER_MISSES ?= scan_out[50] scan_out[51] scan_in[52] scan_out[52] scan_in[53] scan_out[53] \
+                      ing_data[432] ing_data[440] ing_data[444] ing_data[479] ing_data[480] ing_data[483] \
+                      ing_data[492] scan_in[3] scan_in[50] scan_in[55] scan_in[62]
 endif
 
 # the same targets on the final layout: utilization, macros, pins, layers, SLVT share, chains and port

@@ -57,9 +57,10 @@ export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
 
 # placement
 # At the platform's 0.60 the logic packed into the middle of the core, near the derated routing capacity
-# everywhere, while the strips beside the macro rows stayed empty. 0.50 spreads it over about four
-# fifths of the free area (the cells fill 39% of it).
-export PLACE_DENSITY = 0.50
+# everywhere, while the strips beside the macro rows stayed empty. At 0.50 the RTL of release 1.3 piled
+# up at about (185, 146) um, where global routing left 8 tracks on 7 horizontal edges over the derated
+# capacity against the bound of 5 (route-6). 0.45, the derivative's setting, caps that pile-up.
+export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(DESIGN_DIR)/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/port_sites_record.tcl

@@ -31,9 +31,11 @@ puts "port_buffers: $restored port buffers restored"
 
 # port buffers to their pins
 # Global placement pulls a port's buffer toward the logic, and left output nets up to 250 um long between
-# buffer and pin. The timing views leave that net out of their clock-to-output arcs, so each port buffer
-# moves to its pin here, ahead of repair, and the long wire ends up inside the block, where repair
-# buffers it and the arcs count it. Detailed placement then finds the nearest legal site.
+# buffer and pin. Its timing-driven repair also buffers unbuffered inputs itself, and left such a buffer
+# 130 um from its pin in both levels, so any buffer that is the only cell on a port net counts. The timing
+# views leave that net out of their clock-to-output arcs, so each port buffer moves to its pin here, ahead
+# of repair, and the long wire ends up inside the block, where repair buffers it and the arcs count it.
+# Detailed placement then finds the nearest legal site.
 set moved 0
 foreach port [$block getBTerms] {
   set net [$port getNet]
@@ -46,7 +48,7 @@ foreach port [$block getBTerms] {
   }
   set inst [[lindex $pins 0] getInst]
   set master [$inst getMaster]
-  if {![regexp {^(input|output)[0-9]+$} [$inst getName]] || ![regexp {^(BUF|HB)} [$master getName]]} {
+  if {![regexp {^(BUF|HB)} [$master getName]]} {
     continue
   }
   set box [$port getBBox]
