@@ -30,66 +30,73 @@ cells and macros over the core, as the floorplan check does.
 
 .. table:: Runs
 
-   =========  ==========  ================  ========  ==========  ========  ========  ========  ========  =====  ==========  ===========  ======
-   Run        Date        Commit, RTL       CHANNELS  Stage       WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Cell area   Utilization  SLVT
-                                                                                      WNS (ps)                   (um2)
-   =========  ==========  ================  ========  ==========  ========  ========  ========  ========  =====  ==========  ===========  ======
-   place-1    2026-12-21  5633d09,          48        placement   +78.5     0         +0.5      0.099     n/a    16,214      52.2%        0.8%
-                          acd8f2de3d46
-   place-2    2026-12-21  5633d09,          48        placement   +58.8     0         +0.5      0.099     n/a    16,285      47.9%        0.2%
-                          9eb199ce6c11
-   place-3    2026-12-21  5633d09,          48        placement   +78.1     0         +0.3      0.100     n/a    16,355      48.0%        3.8%
-                          47d60ea1440b
-   cts-1      2026-12-21  a90c46c,          48        clock tree  +9.2      0         +9.3      n/a       n/a    18,235      51.2%        0.7%
-                          5088c7f6aaa6
-   cts-2      2026-12-21  a90c46c,          48        clock tree  +51.3     0         +10.0     n/a       n/a    17,607      50.0%        0.7%
-                          cad95e20bb56
-   cts-3      2026-12-21  a90c46c,          48        clock tree  +67.0     0         +10.0     n/a       n/a    n/a         49.6%        n/a
-                          e3ee3e307017
-   route-1    2026-12-21  a90c46c,          48        detailed    +59.6     0         +10.0     3         214    n/a         50.2%        n/a
-                          751e2d4db691                route
-   route-2    2026-12-21  a90c46c,          48        finish      +18.4     0         +10.0     1         12     17,644      50.1%        0.4%
-                          b80f3906c974
-   route-3    2026-12-21  611ca7a,          48        finish      +47.5     0         +10.0     1         12     17,483      49.7%        0.6%
-                          de017f516b8b
-   timing-1   2026-12-21  a90c46c,          48        sign-off    +27.1     0         +6.5      n/a       n/a    17,644      50.1%        0.4%
-                          b80f3906c974                timing
-   signoff-1  2026-12-21  611ca7a,          48        sign-off    +87.5     0         +7.3      n/a       0      17,483      49.7%        0.6%
-                          de017f516b8b
-   place-4    2026-12-21  a6e4c29           48        placement   +82.0     0         +0.4      n/a       n/a    16,401      47.8%        0.3%
-   route-4    2026-12-21  c1caf5a,          48        finish      +38.6     0         +10.0     2         0      17,632      50.2%        0.4%
-                          a4bff1368e22
-   signoff-2  2026-12-21  c1caf5a,          48        sign-off    +68.6     0         +4.8      n/a       0      17,632      50.2%        0.4%
-                          a4bff1368e22
-   signoff-3  2026-12-21  c1caf5a,          48        sign-off    +68.6     0         +4.8      n/a       0      17,632      50.2%        0.4%
-                          a4bff1368e22
-   extract-1  2026-12-21  061a568,          48        finish      +38.6     0         +10.0     2         0      17,632      50.2%        0.4%
-                          a4bff1368e22
-   hold-1     2026-12-21  b66cf54,          48        finish      +57.7     0         +10.0     1         0      17,025      49.1%        0.7%
-                          a4bff1368e22
-   timing-2   2026-12-21  b66cf54,          48        sign-off    +87.3     0         +8.7      n/a       n/a    17,025      49.1%        0.7%
-                          a4bff1368e22                timing
-   grt-5      2026-12-21  0c006dd,          48        global      +43.6     0         +10.0     6         n/a    n/a         n/a          n/a
-                          d58fe6f4fc94                route
-   grt-6      2026-12-21  c507672 with      48        global      +56.6     0         +10.1     7         n/a    n/a         n/a          n/a
-                          density 0.55,               route
-                          d58fe6f4fc94
-   route-5    2026-12-21  458e57a,          48        finish      +44.2     0         +10.0     3         0      17,163      49.4%        0.6%
-                          d58fe6f4fc94
-   signoff-4  2026-12-22  458e57a,          48        sign-off    +67.3     0         +1.9      n/a       0      17,163      49.4%        0.6%
-                          d58fe6f4fc94
-   signoff-5  2026-12-22  9ae28b7,          48        sign-off    +67.3     0         +1.9      n/a       0      17,163      49.4%        0.6%
-                          d58fe6f4fc94
-   eco-1      2026-12-22  c5d1326 and       48        post-route  +67.3     0         +11.0     3         0      17,164      49.4%        0.6%
-                          7ebbd2b,                    ECO
-                          d58fe6f4fc94
-   signoff-6  2026-12-22  c5d1326,          48        sign-off    +67.3     0         +10.9     n/a       0      17,169      49.4%        0.6%
-                          d58fe6f4fc94
-   signoff-7  2026-12-22  7ebbd2b,          48        sign-off    +67.3     0         +10.9     n/a       0      17,169      49.4%        0.6%
-                          d58fe6f4fc94
-   signoff-8  2026-12-22  59fca1d,          48        sign-off    +67.3     0         +10.9     n/a       0      17,169      49.4%        0.6%
-                          d58fe6f4fc94
-   =========  ==========  ================  ========  ==========  ========  ========  ========  ========  =====  ==========  ===========  ======
+   ==========  ==========  ================  ========  ==========  ========  ========  ========  ========  =====  ==========  ===========  ======
+   Run         Date        Commit, RTL       CHANNELS  Stage       WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Cell area   Utilization  SLVT
+                                                                                       WNS (ps)                   (um2)
+   ==========  ==========  ================  ========  ==========  ========  ========  ========  ========  =====  ==========  ===========  ======
+   place-1     2026-12-21  5633d09,          48        placement   +78.5     0         +0.5      0.099     n/a    16,214      52.2%        0.8%
+                           acd8f2de3d46
+   place-2     2026-12-21  5633d09,          48        placement   +58.8     0         +0.5      0.099     n/a    16,285      47.9%        0.2%
+                           9eb199ce6c11
+   place-3     2026-12-21  5633d09,          48        placement   +78.1     0         +0.3      0.100     n/a    16,355      48.0%        3.8%
+                           47d60ea1440b
+   cts-1       2026-12-21  a90c46c,          48        clock tree  +9.2      0         +9.3      n/a       n/a    18,235      51.2%        0.7%
+                           5088c7f6aaa6
+   cts-2       2026-12-21  a90c46c,          48        clock tree  +51.3     0         +10.0     n/a       n/a    17,607      50.0%        0.7%
+                           cad95e20bb56
+   cts-3       2026-12-21  a90c46c,          48        clock tree  +67.0     0         +10.0     n/a       n/a    n/a         49.6%        n/a
+                           e3ee3e307017
+   route-1     2026-12-21  a90c46c,          48        detailed    +59.6     0         +10.0     3         214    n/a         50.2%        n/a
+                           751e2d4db691                route
+   route-2     2026-12-21  a90c46c,          48        finish      +18.4     0         +10.0     1         12     17,644      50.1%        0.4%
+                           b80f3906c974
+   route-3     2026-12-21  611ca7a,          48        finish      +47.5     0         +10.0     1         12     17,483      49.7%        0.6%
+                           de017f516b8b
+   timing-1    2026-12-21  a90c46c,          48        sign-off    +27.1     0         +6.5      n/a       n/a    17,644      50.1%        0.4%
+                           b80f3906c974                timing
+   signoff-1   2026-12-21  611ca7a,          48        sign-off    +87.5     0         +7.3      n/a       0      17,483      49.7%        0.6%
+                           de017f516b8b
+   place-4     2026-12-21  a6e4c29           48        placement   +82.0     0         +0.4      n/a       n/a    16,401      47.8%        0.3%
+   route-4     2026-12-21  c1caf5a,          48        finish      +38.6     0         +10.0     2         0      17,632      50.2%        0.4%
+                           a4bff1368e22
+   signoff-2   2026-12-21  c1caf5a,          48        sign-off    +68.6     0         +4.8      n/a       0      17,632      50.2%        0.4%
+                           a4bff1368e22
+   signoff-3   2026-12-21  c1caf5a,          48        sign-off    +68.6     0         +4.8      n/a       0      17,632      50.2%        0.4%
+                           a4bff1368e22
+   extract-1   2026-12-21  061a568,          48        finish      +38.6     0         +10.0     2         0      17,632      50.2%        0.4%
+                           a4bff1368e22
+   hold-1      2026-12-21  b66cf54,          48        finish      +57.7     0         +10.0     1         0      17,025      49.1%        0.7%
+                           a4bff1368e22
+   timing-2    2026-12-21  b66cf54,          48        sign-off    +87.3     0         +8.7      n/a       n/a    17,025      49.1%        0.7%
+                           a4bff1368e22                timing
+   grt-5       2026-12-21  0c006dd,          48        global      +43.6     0         +10.0     6         n/a    n/a         n/a          n/a
+                           d58fe6f4fc94                route
+   grt-6       2026-12-21  c507672 with      48        global      +56.6     0         +10.1     7         n/a    n/a         n/a          n/a
+                           density 0.55,               route
+                           d58fe6f4fc94
+   route-5     2026-12-21  458e57a,          48        finish      +44.2     0         +10.0     3         0      17,163      49.4%        0.6%
+                           d58fe6f4fc94
+   signoff-4   2026-12-22  458e57a,          48        sign-off    +67.3     0         +1.9      n/a       0      17,163      49.4%        0.6%
+                           d58fe6f4fc94
+   signoff-5   2026-12-22  9ae28b7,          48        sign-off    +67.3     0         +1.9      n/a       0      17,163      49.4%        0.6%
+                           d58fe6f4fc94
+   eco-1       2026-12-22  c5d1326 and       48        post-route  +67.3     0         +11.0     3         0      17,164      49.4%        0.6%
+                           7ebbd2b,                    ECO
+                           d58fe6f4fc94
+   signoff-6   2026-12-22  c5d1326,          48        sign-off    +67.3     0         +10.9     n/a       0      17,169      49.4%        0.6%
+                           d58fe6f4fc94
+   signoff-7   2026-12-22  7ebbd2b,          48        sign-off    +67.3     0         +10.9     n/a       0      17,169      49.4%        0.6%
+                           d58fe6f4fc94
+   signoff-8   2026-12-22  59fca1d,          48        sign-off    +67.3     0         +10.9     n/a       0      17,169      49.4%        0.6%
+                           d58fe6f4fc94
+   route-6     2026-12-24  d875db6,          48        finish      +55.3     0         +10.0     1         0      17,253      49.5%        0.8%
+                           5256158ea936
+   eco-2       2026-12-24  d875db6,          48        post-route  +85.8     0         +11.0     1         0      17,259      49.5%        0.8%
+                           5256158ea936                ECO
+   signoff-10  2026-12-24  d875db6,          48        sign-off    +85.9     0         +11.0     n/a       0      17,264      49.5%        0.8%
+                           5256158ea936                (SIGNOFF
+                                                       OPEN)
+   ==========  ==========  ================  ========  ==========  ========  ========  ========  ========  =====  ==========  ===========  ======
 
 Records:
 
@@ -129,6 +136,11 @@ Records:
 * :doc:`signoff-8`: the release run of 1.1 from a clean checkout of
   59fca1d, ``SIGNOFF PASS`` with ``frozen`` and ``record``, every own check
   passing, the ECO'd layout rebuilt exactly
+* :doc:`route-6`: the block on the RTL of release 1.3, port buffers of
+  global placement's repair taken to their pins, placed at density 0.45
+  after 8 tracks of overflow at 0.50, and its ECO stage (eco-2), 100 delay
+  cells
+* :doc:`signoff-10`: the recording run of release 1.3 for the block
 
 The 64-channel derivative
 -------------------------
@@ -170,9 +182,16 @@ from place-c64-1 on. The columns are those of the table above.
    eco-c64-3      2026-12-23  e40bc05           post-route  +70.9     0         +10.0     8         0      19,334.5    49.4%        1.0%
                                                 ECO
    signoff-c64-3  2026-12-23  5254a7e           sign-off    +74.2     0         +10.9     n/a       0      19,337.8    49.4%        1.0%
-                                                (recording,
-                                                record row
-                                                stale)
+                                                (recording
+                                                run, stale
+                                                record
+                                                row)
+   route-c64-5    2026-12-24  d875db6           finish      +41.3     0         +10.0     1         0      19,350.6    49.5%        0.9%
+   eco-c64-4      2026-12-24  d875db6           post-route  +75.8     0         +11.0     1         0      19,358.2    49.5%        0.9%
+                                                ECO
+   signoff-c64-4  2026-12-24  d875db6           sign-off    +74.9     0         +11.0     n/a       0      19,361.5    49.5%        0.9%
+                                                (SIGNOFF
+                                                PASS)
    =============  ==========  ================  ==========  ========  ========  ========  ========  =====  ==========  ===========  ======
 
 place-c64-1, grt-c64-1, grt-c64-2 and route-c64-1 were built from the
@@ -211,6 +230,13 @@ Records:
   passing but ``record`` on its stale pending row, own checks 14 of 14
 * :doc:`mutants-c64-1`: the derivative's mutant check with the exact checks
   of the testbench (29 of 30 caught)
+* :doc:`bench-defects-1`: four directed tests on the RTL of release 1.2,
+  each failing where its defect stood, and passing on the mended RTL
+* :doc:`route-c64-5`: the derivative on the RTL of release 1.3, port
+  buffers of global placement's repair taken to their pins, and its ECO
+  stage (eco-c64-4), 130 delay cells
+* :doc:`signoff-c64-4`: the recording run of release 1.3 for the
+  derivative, ``SIGNOFF PASS`` with own checks 14 of 14
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
 --record``), from signoff-4 for 1.0 and from signoff-7 for 1.1, and its
