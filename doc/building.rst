@@ -17,21 +17,24 @@ Targets
    ====================  ====================================================
    ``make``              synthesis through placement
    ``make finish``       the flow's own layout to the GDS, which for the
-                         block is route-5, release 1.0's layout
+                         block of release 1.3 is route-6
                          (``build/flow/results/asap7/brenta_era/base``)
    ``make eco``          the post-route timing ECO on that layout, which for
-                         the block writes release 1.1's layout
+                         the block writes release 1.3's layout eco-2
                          (``build/flow/results/asap7/brenta_era/eco``)
    ``make views``        the hand-off views of the final layout
    ``make signoff``      the whole sign-off and the project's own checks on
                          the final layout
+   ``make model``        the protocol models of the burst pipeline and the
+                         register handshake, and the handshake model under
+                         the earlier reset rule, which must find its trace
+                         (outside CI, with Debian's ``rumur``)
    ``make ci``           the test command
    ====================  ====================================================
 
 ``make views`` and ``make signoff`` read the layout that ``LAYOUT`` names,
-``eco`` (release 1.1) by default or ``base`` for the flow's own layout. Under
-the current sign-off configuration the base layout fails the hold goal of
-+10 ps, so release 1.0 is signed off only at its release commit. Without
+``eco`` (the released layout) by default or ``base`` for the flow's own
+layout, which does not meet the hold goal of +10 ps. Without
 ``LEVEL``, ``make signoff`` builds the shared platform copy and then builds
 and signs both levels one after the other, each with its own log
 (``build/signoff_brenta_era.log``, ``build/signoff_brenta_era_c64.log``). It

@@ -311,9 +311,11 @@ um) and the south edge (1.104 to 43.104 um). The core height of 741 rows
 again puts the rows a fraction of an M4 track inside the core edges. The
 pin channels are 12.042 um wide, as in the block.
 
-The derivative's logic is placed at a target density of 0.45 against the
-block's 0.50. At 0.50 the queue logic piled up in the centre of the core
-and global routing left 19 edges over the derated capacity (route-c64-1).
+Both levels place their logic at a target density of 0.45. At 0.50 the
+derivative's queue logic piled up in the centre of the core and global
+routing left 19 edges over the derated capacity (route-c64-1), and the
+block's logic on the RTL of release 1.3 left 8 tracks over at about (185,
+146) um (route-6).
 
 The M7 straps follow the wider core: 14 VDD and VSS pairs over the west
 strip, 131 over the macro columns at the block's 1.6 um pitch and 25 over

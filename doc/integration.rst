@@ -7,24 +7,29 @@ sends bursts to the transmit protocol layer on its east edge, and is reached
 by the register ring, the clocks, the resets and scan on its north edge. It
 uses metal up to M7, where the product's stack ends. This document gives
 what the chip needs to place, supply, time and test the two copies.
-The figures are those of release 1.1: the ECO'd layout eco-1 (route-5 with
-111 hold delay cells added after routing) and its sign-off signoff-7, at
-commit 7ebbd2b with the RTL of commit 2282f8a. Where a figure of release 1.0
-(route-5, signoff-4) is given beside it, the text says so.
+
+The figures are those of release 1.3, whose RTL mends five defects of 1.2 at
+both levels (design review, F1 to F5). The block's layout is route-6 with its
+ECO eco-2, which added 100 hold delay cells after routing, built at commit
+d875db6. Its final DEF and GDS have the SHA-256 prefixes 4f5f8e017f5f and
+158d599b43f3. Its recording run signoff-10, at the same commit, reads
+``SIGNOFF OPEN brenta_era (not signed off)`` with 25 checks passed, and all 14
+of the project's own checks passed in the same run. ``bench``, ``coverage``,
+``mutants`` and ``gatesim`` stay open on the pending items of the ``late`` run
+alone, which is the known late-source defect described under "Almost-full rule
+of the source". The block is not signed off while that defect stands, and a
+top that uses it must keep the rule given there.
 
 The 64-channel derivative ``brenta_era_c64`` is integrated in the same way,
-and each section below gives where it differs. Its figures are those of
-signoff-c64-3 at commit 5254a7e, on the layout of eco-c64-3 (route-c64-4 with
-135 hold delay cells added after routing, built at commit e40bc05). Its
-final DEF and GDS have the SHA-256 prefixes 8671ec71276b and f9b5a1aefb10.
-In signoff-c64-3 the sign-off command passed 29 checks and failed one,
-``record``, so it read FAIL. The antenna, rebuilt, levels and faults checks
-do not apply to this level. ``record`` failed only because the pending list
-still held a row for it, under which nothing failed, and that row was removed
-afterwards (commit 3a5d825). All 14 of the project's own checks passed in the
-same run. Only a run that reads ``SIGNOFF PASS`` signs the derivative off,
-and its release run is given in "Releases and status". Its views pass every
-view check of the project (see Rebuilding the views).
+and each section below gives where it differs. Its layout is route-c64-5 with
+its ECO eco-c64-4, which added 130 hold delay cells after routing, built at
+commit d875db6. Its final DEF and GDS have the SHA-256 prefixes 9c31f904bf23
+and 79827feb32cf. Its recording run signoff-c64-4, at the same commit, reads
+``SIGNOFF PASS brenta_era_c64: 29 passed``, and all 14 of the project's own
+checks passed in the same run. The antenna, rebuilt, levels and faults checks
+do not apply to this level, and ``record`` does not apply to a recording run.
+"Releases and status" gives the runs that sign each release. The derivative's
+views pass every view check of the project (see Rebuilding the views).
 
 Outline and placement
 ---------------------
@@ -97,16 +102,19 @@ order along each edge is given in the floorplan notes.
 
 Every pin is on a track of its layer and reaches the die edge. The west
 pins stop below the north macro row, so the top 43 um of the west edge
-carries no pin.
+carries no pin. The floorplan check of the final layout in signoff-10 counts
+593 pins on the west edge, 666 on the east and 269 on the north, and the
+abstract written from eco-2 gives the spans in the table.
 
 The derivative keeps the block's west and east pins and adds six scan pairs
 on the north edge, spread over the whole edge as the block's 64 are. Its
 spans follow its taller and wider die, and its west pins again stop below the
 north macro row (159.120 um), leaving the top 43 um of the west edge free.
-The floorplan check of the final layout in signoff-c64-3 counts 593 pins on
-the west edge, 666 on the east and 281 on the north, as in the table.
+The floorplan check of the final layout in signoff-c64-4 counts 593 pins on
+the west edge, 666 on the east and 281 on the north, as in the table, and the
+abstract written from eco-c64-4 gives the same spans.
 
-.. table:: Pins of ``brenta_era_c64`` by edge and layer (eco-c64-3)
+.. table:: Pins of ``brenta_era_c64`` by edge and layer (eco-c64-4)
 
    =====  =====  =====  ================
    edge   layer  pins   span (um)
@@ -154,13 +162,20 @@ The two levels differ in what the block does with a late reaction. The
 in each of the four cycles before it, so a reaction within four cycles is
 tolerated, except with single-beat packets. There a late source adds up to
 four rows to a channel, one more than the allowance, and with the pool at its
-reserve channels below their guarantee lose beats although their source kept
-the rule (bench-late-1). Sources that feed a 48-channel copy single-beat
-packets must therefore keep the rule exactly. At 64 channels the breach rule
-is the source's rule itself, and no late reaction is tolerated. A row started in the cycle after the bit is high at the pins is
-dropped with the rest of its packet, the queued part of the packet is ended
-with an error and ``DROP_BREACH`` counts it. A source or top that was built
-on the block's tolerance must be checked again before it feeds the
+reserve the free rows run out, so channels below their guarantee lose beats
+although their source kept the rule (18 packets on channels 0 and 1,
+bench-late-1). This is a known defect of the block, left open in release 1.3.
+In signoff-10 the ``late`` run fails on it on the RTL and on both netlists,
+and ``coverage`` and ``mutants``, which need every run to pass, stay open
+with it. The block is not signed off while the defect stands. Until the RTL
+is mended, sources that feed a 48-channel copy single-beat packets must keep
+the rule exactly, with no late reaction, as at 64 channels.
+
+At 64 channels the breach rule is the source's rule itself, and no late
+reaction is tolerated. A row started in the cycle after the bit is high at the
+pins is dropped with the rest of its packet, the queued part of the packet is
+ended with an error and ``DROP_BREACH`` counts it. A source or top that was
+built on the block's tolerance must be checked again before it feeds the
 derivative.
 
 .. list-table:: Almost-full loop by level
@@ -180,14 +195,14 @@ derivative.
      - 2, 8, 10
      - 1, 8, 9
 
-The reset share at 64 channels is 9 rows since commit 4597c5d, and 10 at 48
-channels as before. The derivative's first sign-off runs, signoff-c64-1 and
-signoff-c64-2, had the earlier reset share of 8 rows, at which a lone channel
-reaches 387.1 Gb/s against 394. A share of 9 rows gave 409.8 Gb/s
-(bench-c64-share-1). The sign-off run signoff-c64-3 had the share of 9, and
-its isolation run passes. Its workload run reached a payload of 417.1 Gb/s.
-Software that raises the guarantee must keep ``CHANNELS * (guarantee + A) +
-reserve`` at most 256, where A is the allowance.
+The reset share is 7 rows plus the allowance, 10 rows at 48 channels and 9
+at 64. At 64 channels a share of 8 rows let a lone channel reach 387.1 Gb/s
+against 394, and 9 rows gave 409.8 Gb/s (bench-c64-share-1). In
+signoff-c64-4 the derivative's isolation run passes and its workload run
+reached a payload of 417.1 Gb/s. Software that raises the guarantee must keep
+``CHANNELS * (guarantee + A) + reserve`` at most 256, where A is the
+allowance. A ``POOL_CFG.reserve`` below 3 rows acts as 3 at both levels
+(design review, F3), and the acting value is the one that counts here.
 
 Supply
 ------
@@ -232,28 +247,28 @@ own M7 straps continued across the north and south edges on the same x.
    :widths: 30 35 35
 
    * -
-     - ``brenta_era`` (signoff-7)
-     - ``brenta_era_c64`` (signoff-c64-3)
+     - ``brenta_era`` (signoff-10)
+     - ``brenta_era_c64`` (signoff-c64-4)
    * - power, ``workload``
-     - 148.8 mW, 123.6 mW of it in the macros
-     - 150.4 mW, 123.8 mW of it in the macros
+     - 148.9 mW, 123.5 mW of it in the macros
+     - 150.5 mW, 123.9 mW of it in the macros
    * - current per copy at 0.7 V
-     - 212.5 mA
-     - 214.9 mA
+     - 212.8 mA
+     - 215.1 mA
    * - IR drop limit, block and top
      - 3% (21 mV) on each rail
      - 3% (21 mV) on each rail
    * - IR drop in the block
-     - VDD 1.60% (11.2 mV), VSS 1.68% (11.7 mV)
-     - VDD 1.73% (12.1 mV), VSS 1.76% (12.3 mV)
+     - VDD 1.58% (11.1 mV), VSS 1.62% (11.4 mV)
+     - VDD 1.76% (12.3 mV), VSS 1.76% (12.3 mV)
    * - left to the top
-     - VDD 1.40% (9.8 mV), VSS 1.32% (9.3 mV)
-     - VDD 1.27% (8.9 mV), VSS 1.24% (8.7 mV)
+     - VDD 1.42% (9.9 mV), VSS 1.38% (9.6 mV)
+     - VDD 1.24% (8.7 mV), VSS 1.24% (8.7 mV)
 
 The power counts each macro's Liberty power and an assumed figure on top of
 it, so the power, the current, the drop and the share left to the top are
 estimates at both levels. The rest of each copy, its logic and clock trees,
-takes 25.2 mW in the block and 26.6 mW in the derivative. The share left to
+takes 25.4 mW in the block and 26.6 mW in the derivative. The share left to
 the top is the drop allowed from the chip's supply to the strap ends of each
 copy. The analysis feeds each rail at 332 points in the block and 340 in the
 derivative.
@@ -273,10 +288,10 @@ Clocks and resets
    ``ring_clk``  10        both        35, 8         ring node, chain 0
    ============  ========  ==========  ============  =========================
 
-The two clocks are asynchronous. In signoff-7 the mean clock latency of
-``core_clk`` at SS was 306.9 ps and the skew among the port registers 22.4
-ps, as in 1.0: the ECO added no clock cell. In signoff-c64-3 the derivative's
-were 317.6 ps and 27.2 ps, and its ECO left the clock tree unchanged as well.
+The two clocks are asynchronous. In signoff-10 the mean clock latency of
+``core_clk`` at SS was 319.0 ps and the skew among the port registers
+19.8 ps. In signoff-c64-4 the derivative's were 302.2 ps and 27.4 ps.
+Neither ECO changed the clock tree, as the frozen check of each run confirms.
 The top balances its own clock tree against the latency in the Liberty views.
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous, active low, and each is
@@ -311,7 +326,7 @@ The block holds 64 scan chains and the derivative 70, each from
 ``scan_in[i]`` to ``scan_out[i]``, with ``scan_en`` common to all. Chains
 stay within one clock domain.
 
-.. list-table:: Scan chains of route-5 and route-c64-4, unchanged by the ECOs
+.. list-table:: Scan chains of route-6 and route-c64-5, unchanged by the ECOs
    :header-rows: 1
    :widths: 16 18 33 33
 
@@ -325,15 +340,16 @@ stay within one clock domain.
      - 252
    * - 1 and up
      - ``core_clk``
-     - 347 in chains 1 to 62, 346 in chain 63
-     - 351 in chains 1 to 30, 350 in chains 31 to 69
+     - 348 in chains 1 to 5, 347 in chains 6 to 63
+     - 351 in chains 1 to 36, 350 in chains 37 to 69
    * - all
      -
-     - 22,112
-     - 24,432
+     - 22,118
+     - 24,438
 
-A full shift takes 347 cycles in the block and 351 in the derivative. Both
-clocks run at 10 ns in scan shift mode.
+A full shift takes 348 cycles in the block and 351 in the derivative. Both
+clocks run at 10 ns in scan shift mode. The scan shift check of each final
+netlist passes in signoff-10 and signoff-c64-4.
 
 ``scan_en`` is static within a test pattern and has no hold requirement.
 The top changes it only between shift and capture, with both clocks stopped
@@ -353,6 +369,9 @@ An input has a setup and a hold arc to its clock, tabulated over the clock
 slew and the input slew. An output has two clock-to-output arcs, tabulated over
 the clock slew and the output load: the late one, and the early one, which is
 the group with an ``sdf_cond``. The arcs count the clock tree inside the block.
+The writer leaves out path exceptions given with ``-through`` or ``-to``, so
+an arc that such an exception relaxes inside the block is tighter in the view
+than in the block.
 
 On-chip variation
 ~~~~~~~~~~~~~~~~~
@@ -376,22 +395,42 @@ Port nets
 
 The clock-to-output arcs leave out the delay of the output port's own net,
 from its last driver to the pin. Every port buffer therefore stands at its
-pin (placed there ahead of repair after global placement), and the 1 to 3 um
-of net left beyond it is worth at most 2.4 ps at SS. Before that change,
-buffers pulled toward the logic left nets of up to 250 um, and the arcs fell
-short by up to 108 ps at SS (``scan_out[1]``).
+pin, so that only a few um of net are left beyond it. The flow takes each port
+buffer to its pin ahead of repair after global placement, and with it any
+buffer that is the only cell on a port net, such as one that the repair inside
+global placement adds to an unbuffered input (design review, D9). Detailed
+placement records the site of each port buffer at its pin, and a buffer that a
+later repair pulls more than 4 um off it is put back. The floorplan check
+measures every port buffer of the final layout against the nearest row to its
+pin, with each level's known misses listed.
 
-In the derivative's layout, detailed placement records the site of each port
-buffer that it puts near its pin, and the later repairs put back any such
-buffer that they pull more than 4 um off it (route-c64-4). In signoff-c64-3's
-floorplan check of the final layout, 1,251 of the 1,260 port buffers stand
-within 4 um of the nearest row to their pins. The nine others are listed
-misses. Five serve inputs (``scan_in[13]``, ``[52]``, ``[53]``, ``[69]`` and
-``ing_data[202]``). Four serve the outputs ``scan_out[50]`` to ``[53]`` over
-the north macro row, whose buffers found no free site close to the row and
-stand 46 to 60 um from their pins. The clock-to-output arcs of these four
-outputs leave out that wire. How much they fall short was not measured,
-because the comparison below samples none of them.
+In signoff-10's floorplan check of eco-2, 1,314 of the block's 1,320 port
+buffers stand within 4 um of the nearest row to their pins. The six others
+are listed misses and belong to the scan pairs 46 to 49 over the north macro
+row, where detailed placement finds no free site nearer. The buffers of
+``scan_out[46]`` to ``[49]`` stand 45.9 to 60.7 um from their pins, and the
+hold buffers on ``scan_in[48]`` and ``[49]`` 50.9 and 46.0 um (route-6).
+
+In signoff-c64-4's floorplan check of eco-c64-4, 1,361 of the derivative's
+1,378 port buffers stand within 4 um of the nearest row to their pins, and
+the 17 others are listed misses:
+
+* Six belong to the scan pairs 50 to 53 over the north macro row, where
+  detailed placement finds no free site nearer. The buffers of
+  ``scan_out[50]`` to ``[53]`` stand 46.6 to 60.4 um from their pins, and
+  those of ``scan_in[52]`` and ``[53]`` 50.4 and 46.0 um.
+* Eleven are inputs whose port net holds a buffer that the repairs at global
+  route put between the pin and the port buffer, next to the loads. On
+  ``ing_data[432]``, ``[440]``, ``[444]``, ``[479]``, ``[480]``, ``[483]`` and
+  ``[492]`` it is a hold buffer 89.7 to 94.8 um from the pin, on
+  ``scan_in[50]``, ``[55]`` and ``[62]`` a hold buffer 52.8 to 68.2 um from
+  it, and on ``scan_in[3]`` a repair buffer 32.8 um from it (route-c64-5).
+
+The clock-to-output arcs of ``scan_out[46]`` to ``[49]`` in the block and
+``scan_out[50]`` to ``[53]`` in the derivative leave out the wire from their
+buffers to their pins. None of the listed ports, 6 in the block and 17 in the
+derivative, is in the comparison's sample below, so how far their arcs differ
+from the block's own timing was not measured.
 
 Comparison with the block's own timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -416,11 +455,12 @@ clock-to-output table.
 * Clock-to-output arcs are compared with the block without derates, and,
   scaled by the top's 0.95 and 1.05, with the derated block.
 
-The tolerance is 3 ps: the port net left beyond each buffer (up to 2.4 ps at
-SS) and the writer's rounding to 0.01 ps. It is under the smallest hold slack
-that sign-off measured at FF and under half of the hold uncertainty (8 ps).
+The tolerance of 3 ps allows for the port net left beyond each buffer and
+for the writer's rounding to 0.01 ps. It is under the smallest hold slack
+that sign-off measured at FF (+11.0 ps at both levels) and under half of the
+hold uncertainty (8 ps).
 
-.. list-table:: Largest difference, Liberty less block, in ps (eco-1 in signoff-7's own checks, eco-c64-3 in signoff-c64-3's)
+.. list-table:: Largest difference, Liberty less block, in ps (eco-2 in signoff-10's own checks, eco-c64-4 in signoff-c64-4's)
    :header-rows: 1
 
    * - arc
@@ -430,46 +470,45 @@ that sign-off measured at FF and under half of the hold uncertainty (8 ps).
      - ``brenta_era_c64`` FF
    * - setup
      - +0.17
-     - +0.08
-     - +0.18
-     - +0.10
+     - +0.09
+     - +0.15
+     - +0.07
    * - hold
-     - -0.00
-     - -0.00
+     - +0.01
      - -0.01
-     - -0.01
+     - +0.01
+     - +0.01
    * - clock-to-output, late
-     - -1.98
-     - -0.73
-     - -2.23
-     - -0.98
-   * - clock-to-output, early
      - -2.31
-     - -1.06
-     - -2.46
-     - -1.12
+     - -1.00
+     - -1.90
+     - -0.73
+   * - clock-to-output, early
+     - -2.65
+     - -1.21
+     - -2.24
+     - -1.04
    * - late, times 1.05, against the derated block
-     - -2.08
+     - -2.42
+     - -1.05
+     - -2.00
      - -0.77
-     - -2.34
-     - -1.03
    * - early, times 0.95, against the derated block
-     - -2.20
-     - -1.01
-     - -2.33
-     - -1.06
+     - -2.52
+     - -1.15
+     - -2.13
+     - -0.98
 
-Both levels pass, and all 228 arcs of the derivative lie within 3 ps at SS
-and at FF. Its largest setup difference is on ``fc_valid[0]``, and its
-largest clock-to-output differences are on ``pcs_data[511]``, up to -2.46 ps
-for the early arc at SS. In signoff-c64-2, on eco-c64-2, the arcs of
-``ing_ready`` and ``pcs_valid`` fell short by up to 14.5 ps at SS, because a
-repair had moved their port buffers back from their pins. In eco-c64-3 both
-buffers stand within 4 um of the nearest row to their pins.
+Both levels pass. All 208 arcs of the block lie within 3 ps at SS and at FF,
+and its largest clock-to-output differences are on ``ring_out_data[0]``, up to
+-2.65 ps for the early arc at SS. All 228 arcs of the derivative lie within
+3 ps as well. Its largest setup difference is on ``fc_valid[0]`` at SS and
+``fc_valid[7]`` at FF, its largest late clock-to-output difference on
+``pcs_ctrl[0]`` and its largest early one on ``scan_out[1]``, -2.24 ps at SS.
 
-The derivative's sample leaves out ``ing_afull[48]`` to ``[62]``, the scan
-ports of chains 64 to 68 and the scan outputs whose buffers stand off their
-pins (see Port nets).
+Neither sample holds a port of the listed port-buffer misses (see Port
+nets). The derivative's sample also leaves out ``ing_afull[48]`` to ``[62]``
+and the scan ports of chains 64 to 68.
 
 The core scan inputs have no setup arc and no constrained setup path, since
 functional mode does not time their setup.
@@ -482,7 +521,7 @@ Hold margin inside the block
 
 The abstract carries the block's internal paths only through its arcs, so a
 top that reads the Liberty files sees none of the block's own hold margin.
-Release 1.1 keeps at least +10 ps of hold at every corner and in both modes,
+Release 1.3 keeps at least +10 ps of hold at every corner and in both modes,
 with the 8 ps hold uncertainty taken, for the top's flat timing; hold inside
 a block has read 4 to 6 ps worse there than in the block alone. The worst
 hold paths of each kind, at FF, in sign-off's timing (the same in both
@@ -492,59 +531,76 @@ modes):
    :header-rows: 1
 
    * - endpoint kind
-     - release 1.0 (signoff-4)
-     - release 1.1 (signoff-7)
-     - ``brenta_era_c64`` (signoff-c64-3)
+     - ``brenta_era`` (signoff-10)
+     - ``brenta_era_c64`` (signoff-c64-4)
    * - scan input
-     - +1.9 ps, ``scan_in[27]`` into a flop behind a clock gate
-     - +11.0 ps, a scan hop inside the pacer
      - +11.0 ps, a scan hop inside the pacer,
-       ``u_pacer.g_channel[16].credit_q[9]`` to
-       ``u_pacer.g_channel[19].credit_q[16]``
+       ``u_pacer.g_channel[6].allowance_q[3]`` to
+       ``u_pacer.g_channel[8].allowance_q[3]``
+     - +11.0 ps, a scan hop inside the calendar,
+       ``u_calendar.entry_channel[25][5]`` to
+       ``u_calendar.entry_channel[24][3]``
    * - port input
-     - +8.2 ps, ``ing_data[176]``
-     - +10.9 ps, ``ring_in_data[4]``
-     - +11.0 ps, ``ring_in_data[16]``
+     - +11.0 ps or more, path not read
+     - +11.0 ps or more, path not read
    * - register to register (data input)
-     - +10.7 ps, ``u_ingress.skid_beat[68]`` to ``u_ingress.in_beat[68]``
-     - +11.1 ps, ``u_ingress.skid_beat[104]`` to ``u_ingress.in_beat[104]``
-     - +10.9 ps, ``u_ingress.in_beat[17]`` to
-       ``u_ingress.pair_hi_data[17]``
+     - +11.0 ps or more, path not read
+     - +11.0 ps or more, path not read
    * - macro input
-     - +15.0 ps, write data into a buffer SRAM
-     - +15.0 ps, the same path
-     - +17.8 ps, write enable of a wheel bank SRAM
+     - +11.0 ps or more, path not read
+     - +11.0 ps or more, path not read
    * - port output
-     - +54.8 ps, ``scan_out[31]``
-     - +54.1 ps, ``scan_out[31]``
-     - +59.3 ps, ``scan_out[44]``
+     - +54.4 ps, ``scan_out[54]``
+     - +59.5 ps, ``pcs_data[103]``
 
-At TT and SS every hold check of 1.1 has at least +11.8 ps. In 1.0 the
-``scan_in[27]`` path had +4.2 ps at TT and +1.9 ps at SS. In the derivative
-every hold check has at least +15.3 ps at TT and +19.8 ps at SS. ``make
-hold-census`` prints these figures from a sign-off run's own tables.
+Every hold check of the block has at least +17.5 ps at TT and +26.6 ps at
+SS. In the derivative every hold check has at least +12.3 ps at TT and
++12.7 ps at SS, both on a scan hop inside the pacer
+(``u_pacer.g_channel[38].recip_q[13]`` to
+``u_pacer.g_channel[44].recip_q[13]``). The sign-off reports give the worst
+hold path of each corner and not of each kind, so the rows marked not read
+are bounded only by the worst path at FF. ``make hold-census`` prints the
+worst path of each kind from a sign-off run's own tables.
 
-The derivative's ECO, eco-c64-3, added 135 HB1 delay cells for hold at FF,
-on 118 scan inputs and 17 functional endpoints (9 register inputs and 8 port
-inputs). In the stage's own timing it took the worst hold check at FF from
-a slack of +6.96 ps, on ``u_ingress.in_beat[80]`` to
-``u_ingress.pair_hi_data[80]``, to one of +11.00 ps, and setup at SS stayed
-at +70.86 ps. ``make hold-cells`` sorts the hold buffers of the final layout
-by the endpoints that they serve. In signoff-c64-3's own checks the
-derivative held 7,554 of them (564.8 um2, 6.2% of the cells and 2.9% of their
-area), 7,419 from the flow's hold repair and the ECO's 135.
+The block's ECO, eco-2, added 100 delay cells for hold at FF, 79 on scan
+inputs and 21 on functional endpoints. In the stage's own timing it took the
+worst hold check at FF from +7.60 ps at the routed start to +11.00 ps, and
+setup at SS went from +85.84 to +85.83 ps (route-6). The derivative's ECO,
+eco-c64-4, added 130 delay cells, 120 on scan inputs and 10 on functional
+endpoints. It took the worst hold check at FF from +7.32 ps to +11.00 ps, and
+setup at SS stayed at +75.78 ps (route-c64-5).
 
-.. table:: Hold buffers of ``brenta_era_c64`` by endpoint kind (signoff-c64-3)
+``make hold-cells`` sorts the hold buffers of the final layout by the
+endpoints that they serve. In the own checks of signoff-10 the block held
+5,823 of them (432.7 um2, 5.3% of the cells and 2.5% of their area), 5,723
+from the flow's hold repair and the ECO's 100. In those of signoff-c64-4 the
+derivative held 7,064 (523.0 um2, 5.7% of the cells and 2.7% of their area),
+6,934 from the flow's hold repair and the ECO's 130.
+
+.. table:: Hold buffers of ``brenta_era`` by endpoint kind (signoff-10)
 
    ================================  ========  ======  ====  ======  ==========
    endpoint kind                     buffers   flow    ECO   share   area (um2)
    ================================  ========  ======  ====  ======  ==========
-   scan input                        3,468     3,350   118   45.9%   247.3
-   functional                        3,172     3,155   17    42.0%   249.4
-   macro input                       826       826     0     10.9%   60.9
-   more than one kind                88        88      0     1.2%    7.2
+   scan input                        2,923     2,844   79    50.2%   206.1
+   functional                        1,872     1,851   21    32.1%   147.4
+   macro input                       1,019     1,019   0     17.5%   78.7
+   more than one kind                9         9       0     0.2%    0.6
    ``scan_en``, port output, clock   0         0       0     0.0%    0.0
-   all                               7,554     7,419   135   100.0%  564.8
+   all                               5,823     5,723   100   100.0%  432.7
+   ================================  ========  ======  ====  ======  ==========
+
+.. table:: Hold buffers of ``brenta_era_c64`` by endpoint kind (signoff-c64-4)
+
+   ================================  ========  ======  ====  ======  ==========
+   endpoint kind                     buffers   flow    ECO   share   area (um2)
+   ================================  ========  ======  ====  ======  ==========
+   scan input                        3,888     3,768   120   55.0%   271.9
+   functional                        2,411     2,401   10    34.1%   196.7
+   macro input                       691       691     0     9.8%    48.9
+   more than one kind                74        74      0     1.0%    5.4
+   ``scan_en``, port output, clock   0         0       0     0.0%    0.0
+   all                               7,064     6,934   130   100.0%  523.0
    ================================  ========  ======  ====  ======  ==========
 
 A top that times the block flat, from its netlist and SPEF, builds its own
@@ -560,23 +616,23 @@ the cut resistances that the stack set-up writes, the same extraction as
 the sign-off command's (``6_final.spef`` equals sign-off's SS file apart
 from its date line). The rules hold one model with no corner scaling, so the
 three SPEF files carry the same resistance and capacitance, and the corners
-differ only in their cell libraries. On the ECO'd layout the flow reads the
-same clock latency as sign-off at every corner (306.9 ps mean at SS), the
-same setup slack (+67.3 ps at SS) and hold at FF 0.7 ps below sign-off's
-(+10.2 against +10.9 ps; ``make correlate`` in signoff-7's own checks). On
-the derivative's layout it reads the same mean clock latency (317.6 ps at
-SS), setup at SS 2.9 ps below sign-off's (+71.3 against +74.2 ps) and hold at
-FF 1.2 ps below (+9.7 against +10.9 ps; ``make correlate`` in signoff-c64-3's
-own checks).
+differ only in their cell libraries. On the block's final layout the flow
+reads the same clock latency as sign-off at every corner (319.0 ps mean at
+SS), setup at SS 0.1 ps below sign-off's (+85.8 against +85.9 ps) and the
+same hold at FF (+11.0 ps; ``make correlate`` in signoff-10's own checks). On
+the derivative's layout it reads the same mean clock latency (302.2 ps at
+SS), setup at SS 2.2 ps above sign-off's (+77.1 against +74.9 ps) and hold at
+FF 0.9 ps below (+10.1 against +11.0 ps; ``make correlate`` in
+signoff-c64-4's own checks).
 
 Abstract LEF
 ------------
 
-The abstract is the block's outline, 311.146 by 195.216 um (321.946 by
-202.236 um for the derivative), with every signal pin as the final layout
-places it and the supply pins ``VDD`` and ``VSS`` on M7. ``make check-views`` checks each pin against the final DEF in layer and
-shape, and against the floorplan's pin plan, which the Pins section above
-gives by edge and layer.
+The abstract is the block's outline, 311.146 by 195.216 um (321.946 by 202.236
+um for the derivative), with every signal pin as the final layout places it
+and the supply pins ``VDD`` and ``VSS`` on M7. ``make check-views`` checks
+each pin against the final DEF in layer and shape, and against the floorplan's
+pin plan, which the Pins section above gives by edge and layer.
 
 Every pin is 0.096 um deep, on the die edge. The obstructions cover the whole
 block on M1 to M7, pins included, and the abstract holds no shape on M8, M9 or
@@ -616,12 +672,13 @@ Rebuilding the views
 --------------------
 
 ``make views`` rebuilds every view from the final layout that ``LAYOUT``
-names, ``build/flow/results/asap7/brenta_era/eco`` for 1.1 by default and
-``.../base`` with ``LAYOUT=base`` for 1.0 (``VIEW_SOURCE`` names another
-results folder) and checks them, and ``make test-views`` also runs the
-check on four broken copies, which it must reject. The rules are in
-``flow/views.mk``. Each corner is written in a router session of its own,
-so ``make -j 3 views NUM_CORES=1`` writes the three corners side by side.
+names, the ECO'd layout in ``build/flow/results/asap7/brenta_era/eco`` by
+default and the routed layout before the ECO in ``.../base`` with
+``LAYOUT=base`` (``VIEW_SOURCE`` names another results folder), and checks
+them, and ``make test-views`` also runs the check on four broken copies, which
+it must reject. The rules are in ``flow/views.mk``. Each corner is written in
+a router session of its own, so ``make -j 3 views NUM_CORES=1`` writes the
+three corners side by side.
 
 ``make views LEVEL=brenta_era_c64`` does the same for the derivative. It
 reads the final layout in
@@ -643,9 +700,16 @@ the views to ``build/brenta_era_c64/views`` under the name
    ``<name>_<mode>.sdc``          constraints, func and shift
    =============================  ============================================
 
-In signoff-c64-3 the derivative's views, built by ``make views
-LEVEL=brenta_era_c64`` on eco-c64-3, passed the view check, ``make
-test-views`` and ``make compare-views``, so they are fit for hand-off as far
-as these checks go. The clock-to-output arcs of ``scan_out[50]`` to ``[53]``
-leave out the wire from their buffers to their pins, which was not measured
-(see Port nets).
+In signoff-10 the block's views, built on eco-2, passed the view check with
+all 1,528 signal pins of the abstract matching the final DEF, ``make
+test-views`` rejected every broken copy, and ``make compare-views`` passed
+at SS and FF. The views are fit for hand-off as far as these checks go, but
+the block itself is not signed off while the late-source defect stands (see
+Almost-full rule of the source). The arcs of its six ports with listed
+port-buffer misses were not compared (see Port nets).
+
+In signoff-c64-4 the derivative's views, built on eco-c64-4, passed the view
+check with all 1,540 signal pins of the abstract matching the final DEF,
+``make test-views`` rejected every broken copy, and ``make compare-views``
+passed at SS and FF, so they are fit for hand-off as far as these checks go.
+The arcs of its 17 ports with listed port-buffer misses were not compared.

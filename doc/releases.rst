@@ -1,12 +1,63 @@
 Releases and status
 ===================
 
-Brenta-ERA has been released twice at 48 channels as ``brenta_era``. Release
-1.0 is the flow's own layout route-5, and release 1.1 is the same layout after
-the post-route timing ECO. Release 1.2 adds the 64-channel derivative
-``brenta_era_c64`` and keeps the block as released in 1.1, with one defect
-found since listed against it. Every figure below names the run that made it,
-and the run records give the reports behind it.
+Brenta-ERA has been released four times. Release 1.0 is the block
+``brenta_era`` at 48 channels as the flow laid it out (route-5), and release
+1.1 is the same layout after the post-route timing ECO. Release 1.2 adds the
+64-channel derivative ``brenta_era_c64`` and keeps the block as released in
+1.1. Release 1.3 mends five defects of the RTL at both levels, with both
+layouts built again and signed off again. Every figure below names the run
+that made it, and the run records give the reports behind it.
+
+Release 1.3
+-----------
+
+Release 1.3 is one functional change of both levels, laid out again from
+synthesis and signed off again. It mends five defects of the RTL of release
+1.2, each found at the ports of both levels and each with its design review
+row and its test:
+
+* A ``CH_RATE`` or ``CH_BURST`` write to a channel charged in every read slot
+  now takes effect at that channel's next charge (F1, ``table_write``).
+* The first beat after a core reset is no breach at 64 channels either (F2,
+  ``reset_first_beat``).
+* A ``POOL_CFG.reserve`` below 3 acts as 3, which covers the rows on their
+  way when the pool rule raises ``ing_afull`` (F3, ``low_reserve``).
+* The packer forms idle cycles after a short burst until BurstShort is met,
+  also with nothing queued, so a later packet keeps the ingress latency of
+  10 cycles (F4, ``short_latency``).
+* A core reset leaves the held register response as it is, so the ring node
+  never captures it while it changes (F5, the handshake model).
+
+Each of the four bench tests failed on the RTL of 1.2 where its defect
+stood (bench-defects-1) and passes on this RTL at both levels. ``late`` has
+a simulation of its own, so that ``malformed`` gates the block again on the
+RTL and both netlists, and only ``late`` and the checks that need every run
+to pass are pending for the block.
+
+The layouts are route-6 with the ECO eco-2 for the block and route-c64-5
+with eco-c64-4 for the derivative, both built at commit d875db6. The flow
+changed in two places (D9): the resize hook takes any buffer that is the only
+cell on a port net to its pin, since global placement's own repair had
+buffered inputs up to 130 um from their pins, and the block places at a
+density of 0.45, as the derivative does, since at 0.50 its global route
+overflowed 8 tracks against the bound of 5. The post-route timing ECO runs as
+in 1.1 and 1.2, and no script or patch of an earlier release is left unused.
+Releases 1.0, 1.1 and 1.2 are rebuilt from their commits 9ae28b7, 59fca1d and
+3a5d825.
+
+The derivative's recording run is signoff-c64-4, ``make signoff
+LEVEL=brenta_era_c64 NUM_CORES=4 SIGNOFF_ARGS="-j 4 --record"`` at d875db6.
+It reads ``SIGNOFF PASS brenta_era_c64: 29 passed`` with ``frozen`` (130
+cells added, none removed, resized or moved), and its own checks passed 14
+of 14. The block's recording run is signoff-10, the same command with
+``LEVEL=brenta_era``, run after it. It reads ``SIGNOFF OPEN brenta_era``: 25
+checks pass, and ``bench``, ``coverage``, ``mutants`` and ``gatesim`` are
+open on the pending items of ``late`` alone. Its own checks passed 14 of 14.
+The final DEFs are 4f5f8e017f5f... (eco-2) and 9c31f904bf23...
+(eco-c64-4). No release run (``--release``, from a clean checkout) has been
+made of 1.3. Under the release bars the block would fail on its open items,
+as in signoff-9.
 
 Release 1.2
 -----------
@@ -173,8 +224,11 @@ queues defined, as the report of sign-off's ``rtl`` check called for. Two
 later changes are selected by ``CHANNELS`` and leave the 48-channel netlist
 unchanged. Commit abedc83 added the derivative's buffer share, and commit
 4597c5d set the reset share to 7 rows plus the allowance, which keeps 10 rows
-at 48 channels and gives 9 at 64. A change to ``rtl/`` from here on cites the
-sign-off report, review row or failing test that calls for it.
+at 48 channels and gives 9 at 64. Release 1.3 changes the RTL of both levels
+(5256158ea936) for the design review rows F1 to F5, each with the failing
+test or model run that called for it (771e233, e8ba4f7, 745fcdf, ccc6540,
+a4eb74d and 56dcdc4). A change to ``rtl/`` from here on cites the sign-off
+report, review row or failing test that calls for it.
 
 The 64-channel derivative
 -------------------------
@@ -185,34 +239,43 @@ two-row allowance (specification, section "Buffer share at 64 channels"), and
 it is placed on an outline of its own. It is built with
 ``LEVEL=brenta_era_c64`` in ``build/brenta_era_c64``.
 
-Its layout is route-c64-4 with the ECO eco-c64-3, built at commit e40bc05
-(final DEF 8671ec71276b..., GDS f9b5a1aefb10...). The placed setup at SS was
-+56.8 ps, the global route reached 8 edges over the derated capacity against
-its bound of 10, and the routed start had +70.86 ps of setup at SS and
-+6.96 ps of hold at FF. The ECO added 135 delay cells and brought hold at FF
-to +10.0 ps in the stage's own timing, and sign-off read +10.9 ps.
+In release 1.3 its layout is route-c64-5 with the ECO eco-c64-4, built at
+commit d875db6 (final DEF 9c31f904bf23..., GDS 79827feb32cf...). The global
+route left one edge a track over the derated capacity against its bound of
+10, and the routed start had +75.78 ps of setup at SS and +7.32 ps of hold at
+FF. The ECO added 130 delay cells and brought hold at FF to +11.0 ps in the
+stage's own timing and in sign-off (signoff-c64-4). Release 1.2's layout was
+route-c64-4 with eco-c64-3 (final DEF 8671ec71276b...), rebuilt from commit
+3a5d825.
 
 .. image:: layout_c64.png
    :width: 480
 
-The picture is eco-c64-3's final layout, drawn as the block's is.
-
-Earlier runs of the derivative: signoff-c64-1 on route-c64-2 read ``SIGNOFF
-FAIL`` on four inputs without a port buffer (closed by route-c64-3), and
-signoff-c64-2 on route-c64-3 read ``SIGNOFF OPEN`` on the lone channel's
-throughput at a reset share of 8 rows and on a port buffer pulled 31 um off
-its pin (closed by route-c64-4 and the reset share of 9).
+The picture is eco-c64-4's final layout, drawn as the block's is.
 
 Known weaknesses of the block
 -----------------------------
 
-These stand in both releases unless the item says otherwise.
+These stand in every release unless the item says otherwise.
 
 * Sign-off's ``rtl`` check rests 766 of its compare points on random runs, 616
   of them behind the pacer's two multipliers. The equivalence job's proof of
   the final netlist covers them (Brenta-ERA verification).
-* Three mutants survive. Brenta-ERA verification gives the reasoning for
-  each, which is not a proof.
+* Two mutants survived at 48 channels on the RTL of 1.2 (mutants-1), and one
+  survives at 64 channels on the RTL of 1.3 with five control mutants
+  (signoff-c64-4). Brenta-ERA verification gives the reasoning for each
+  survivor, which is not a proof. On the RTL of 1.3 the check gives no figure
+  at 48 channels while ``late`` fails there.
+* A recheck that commits a ``CH_RATE`` write, followed in the next cycle by a
+  charge of the same channel, applies the new rate to the time since the
+  channel's last update, because stage 2 of the pacer is not forwarded to
+  that charge. It was found while F1 was mended, and no test shows it yet.
+* A source that sends a start of packet on an open packet (an input error
+  counted in ``FORCED_END``) adds terminator rows, so up to six rows can
+  arrive in the pool rule's window, more than the reserve of 3 covers (found
+  while F3 was mended).
+* The interface says that each burst uses the ``BURST`` value read when it was
+  picked, and the packer reads BurstShort live.
 * In 1.0, hold at FF was +1.9 ps on a scan input (``scan_in[27]`` into a flop
   behind a clock gate), +8.2 ps on a port input (``ing_data[176]``) and
   +10.7 ps between two registers' data pins. Release 1.1 restores +10 ps on
@@ -232,7 +295,9 @@ These stand in both releases unless the item says otherwise.
 * The flow's setup slack on the final SPEF reads up to 5.5 ps below
   sign-off's on one path (extract-1), and the report of ``make finish`` still
   times on the router's own extraction.
-* Global routing met its overflow bound of five edges with three (route-5).
-  The count moves by a few edges from one placement to the next.
+* Global routing met its overflow bound of five edges with three in route-5
+  and one in route-6. The count moves by a few edges from one placement to
+  the next: on the RTL of 1.3 at density 0.50 it reached 8 tracks, and the
+  block now places at 0.45 (route-6).
 * ``pcs_ready`` reaches the output data selects as well as the clock-gate
   enables. Review row R12 gives the reason it stays.

@@ -407,14 +407,14 @@ channels (mutants-c64-1, below), whose runs printed, among others::
      - ``era_clock_gate`` line 9, clock inverted at the gate of channel 62's
        ``CH_CFG`` register in ``u_regs``
    * - ``check_repacing``
-     - ``era_pacer`` line 288, ``s3_valid`` stuck at 1 in channel 9's
+     - ``era_pacer`` line 292, ``s3_valid`` stuck at 1 in channel 9's
        ``state_write``
    * - ``check_guarantee_edge``
      - ``era_queues`` line 441, bit 0 of channel 24's ``guarantee_margin``
        stuck at 1
    * - ``check_release_phase``
-     - ``era_pacer`` line 348, ``s4_hit && s4_emit`` inverted for channel
-       0's ``due_q``, and the control mutant at line 354 that inverts the
+     - ``era_pacer`` line 353, ``s4_hit && s4_emit`` inverted for channel
+       0's ``due_q``, and the control mutant at line 359 that inverts the
        reset value of ``exact``
 
 Directed tests of mended defects
@@ -637,26 +637,28 @@ inside a packet of four beats, which holds for the block's share of 10 rows.
 The block's ``ring`` run passes at 64 channels.
 
 The mutant check at 64 channels catches 29 of its 30 mutants (96.7%, bar
-85%) and 16 of the 20 control mutants (80%, bar 70%) in mutants-c64-1,
-against 25 of 30 before the exact checks. Four of the five earlier
-survivors are now caught, each by one exact check (table above). The one
-left is the block's own, ``afull_d1_q`` without ``rst`` (``era_queues`` line
-645, see Surviving mutants). The surviving control mutants all lie in
-``era_pacer``:
+85%) and 15 of the 20 control mutants (75%, bar 70%) in signoff-c64-4. The
+one survivor is the block's own, ``rst`` dropped from the reset of
+``afull_d1_q`` (``era_queues`` line 657, see Surviving mutants). Four of the
+surviving control mutants lie in ``era_pacer`` and one in ``era_queues``,
+and none has a test yet:
 
-.. list-table:: Surviving control mutants, 64 channels
+.. list-table:: Surviving control mutants, 64 channels (signoff-c64-4)
    :header-rows: 1
 
    * - line
      - change
-   * - 286
+   * - ``era_pacer`` 290
      - ``commit`` stuck at 1 in channel 34's ``rate_write``
-   * - 381
+   * - ``era_pacer`` 387
      - ``!recheck_taken[c]`` inverted in ``pending[c] && !recheck_taken[c]``
-   * - 589
+   * - ``era_pacer`` 595
      - ``issue_paced | paced[c]`` stuck at 1
-   * - 592
+   * - ``era_pacer`` 598
      - ``issue_waiting | waiting[c]`` inverted
+   * - ``era_queues`` 346
+     - ``cq_row_q == 8'(r)`` inverted in ``cq_valid_q && cq_row_q == 8'(r)``
+       of ``row_eop0_q``
 
 
 Running
@@ -738,10 +740,12 @@ Sign-off's mutation check at 48 channels caught 27 of its 30 mutants (90%)
 and 16 of the 20 control mutants (80%) in signoff-4 and signoff-5. With the
 exact checks it catches 28 of 30 (93.3%, bar 85%) and again 16 of the 20
 control mutants (80%, bar 70%) in mutants-1, where ``check_release_phase``
-catches ``era_pacer`` line 348 (channel 0's ``due_q``). The mutant check at
-64 channels is given with the derivative above. Two of the 30 survive at 48
-channels and one at 64. The line numbers are those that the check reports
-for the RTL of this commit. The reasons below come from reading the RTL, and
+catches ``era_pacer`` line 353 (channel 0's ``due_q``). Those 48-channel
+figures were taken on the RTL of release 1.2. On the current RTL the check
+gives no figure at 48 channels, because it needs every run to pass and
+``late`` fails there (a pending row). The mutant check at 64 channels is
+given with the derivative above. Two of the 30 survived at 48 channels and
+one survives at 64. The line numbers are those of the current RTL. The reasons below come from reading the RTL, and
 none of them is proved:
 
 .. table:: Mutants that the testbench does not catch
@@ -749,16 +753,16 @@ none of them is proved:
    ==============================================  ==========================================
    Mutant                                          Reason
    ==============================================  ==========================================
-   ``era_queues`` line 645, ``rst`` dropped from   only the first reset cycle differs, and
+   ``era_queues`` line 657, ``rst`` dropped from   only the first reset cycle differs, and
    ``rst || core_busy`` for ``afull_d1_q``         every reader of the register is cleared by
    (both levels)                                   ``core_busy`` on the next edge
-   ``era_pacer`` line 354, ``waiting`` set while   after pacing starts the flag matters only
+   ``era_pacer`` line 359, ``waiting`` set while   after pacing starts the flag matters only
    a channel is unpaced (48 channels)              until the first charge, while the credit
                                                    still equals the allowance
    ==============================================  ==========================================
 
-The control mutants that survive at 48 channels are ``era_pacer`` lines 286,
-589 and 592, as at 64 channels, and line 354 with the reset value of
+The control mutants that survived at 48 channels were ``era_pacer`` lines 290,
+595 and 598, as at 64 channels, and line 359 with the reset value of
 ``exact`` inverted. ``check_release_phase`` catches that last one at 64
 channels (on channel 31) and not at 48, and why it misses there was not
 looked into.
