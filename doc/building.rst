@@ -75,7 +75,7 @@ side by side.
   early run and its floorplan and scan check.
 
 It ends with each step's time and a count of the steps that passed and
-failed. A trial from a clean checkout of commit 6a7f84e took 10 minutes, with
+failed. A trial from a clean checkout of commit d875db6 took 6 minutes, with
 19 steps passed.
 
 Tools
