@@ -125,7 +125,7 @@ module era_pacer #(
   logic [15:0] issue_rate;
   logic [15:0] issue_allowance;
   logic        forward;
-  logic        fold;
+  logic        chain;
   logic        refund_with_charge;
   logic [24:0] base_credit;
   logic [7:0]  base_elapsed;
@@ -138,7 +138,9 @@ module era_pacer #(
   logic [1:0]  s2_kind;
   logic [5:0]  s2_channel;
   logic        s2_waiting;
+  logic        s2_chain;
   logic [24:0] s2_credit;
+  logic [24:0] s2_base;
   logic [7:0]  s2_elapsed;
   logic [15:0] s2_rate;
   logic [15:0] s2_allowance;
@@ -607,14 +609,21 @@ module era_pacer #(
   // stage 3 writes the same channel at the end of this cycle
   assign forward = s3_valid && s3_channel == issue_channel;
 
-  // a refund of the charged channel in stage 2 or waiting to issue travels
-  // with the charge, which reads the credit before that refund lands
-  assign fold = s2_valid && s2_kind == KIND_REFUND && s2_channel == charge_channel;
+  // a charge can follow an operation of its own channel by one cycle, which
+  // is then in stage 2 and lands only after the read; the charge starts from
+  // that operation's capped credit, taken from stage 3 a cycle later, because
+  // a recheck may have committed a new rate meanwhile
+  assign chain = charge_valid && s2_valid && s2_channel == charge_channel;
+
+  // a refund of the charged channel waiting to issue travels with the charge
   assign refund_with_charge = charge_valid && cand_valid && cand_kind == KIND_REFUND
                             && cand_channel == charge_channel;
 
   always_comb begin
-    if (forward) begin
+    if (chain) begin
+      base_credit = '0;
+      base_elapsed = now_tick - s2_now;
+    end else if (forward) begin
       base_credit = s3_credit;
       base_elapsed = now_tick - s3_now;
     end else if (issue_armed) begin
@@ -629,9 +638,6 @@ module era_pacer #(
       issue_amount = $signed({2'b00, cand_amount});
     end else begin
       issue_amount = -$signed({4'd0, charge_bytes});
-      if (fold) begin
-        issue_amount = issue_amount + $signed({2'b00, s2_amount[11:0]});
-      end
       if (refund_with_charge) begin
         issue_amount = issue_amount + $signed({2'b00, cand_amount});
       end
@@ -659,6 +665,7 @@ module era_pacer #(
     s2_kind <= issue_kind;
     s2_channel <= issue_channel;
     s2_waiting <= issue_waiting;
+    s2_chain <= chain;
     s2_credit <= base_credit;
     s2_elapsed <= base_elapsed;
     s2_rate <= issue_rate;
@@ -670,8 +677,9 @@ module era_pacer #(
   end
 
   // stage 2: credit at this tick, and its sign for credit_ok
+  assign s2_base = s2_chain ? s3_credit : s2_credit;
   assign s2_growth = s2_rate * s2_elapsed;
-  assign s2_level = $signed({{2{s2_credit[24]}}, s2_credit})
+  assign s2_level = $signed({{2{s2_base[24]}}, s2_base})
                   + $signed({3'd0, s2_growth})
                   + $signed({{5{s2_amount[13]}}, s2_amount, 8'd0});
   assign s2_cap = $signed({1'b0, s2_allowance})

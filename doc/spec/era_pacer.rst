@@ -137,16 +137,19 @@ operations are chosen a cycle ahead, in this order:
 An operation chosen ahead never names the channel that is in stage 2 in the
 cycle in which it would issue. An operation that issues while stage 3 holds
 its channel takes the credit and stamp from stage 3 instead of the stored
-ones. A charge can follow a refund of its own channel by one cycle. The
-refund's bytes are then added into the charge, because the refund's result
-is not yet stored when the charge reads the credit. A refund of the charged
-channel that is waiting to issue in that cycle is added into the charge as
-well and leaves the queue.
+ones. A charge can follow another operation of its own channel by one
+cycle, whose result is not yet stored when the charge reads the state. The
+charge then starts from that operation's result: its elapsed ticks count
+from the operation's position, and stage 2 takes the credit from stage 3,
+which holds that result in the same cycle. A rate or allowance that a
+recheck has just committed therefore counts only from the recheck on. A
+refund of the charged channel that is waiting to issue in that cycle is
+added into the charge and leaves the queue.
 
 While a channel is charged in every read slot, an operation of that channel
 can be chosen ahead only between two charges, and it then meets the next
 charge and does not issue. A charge therefore stands in for each of them. A
-refund is added into the charge as above, and the charge counts as the
+waiting refund is added into the charge as above, and the charge counts as the
 channel's scrub and as its pending recheck. It also commits a staged table
 write of its channel (see Registers).
 
