@@ -279,7 +279,7 @@ counted in ``DROP_BREACH``, although their source kept the rule. The ``late``
 run shows it (bench-late-1): with the bit high in up to three cycles before a
 row starts, channels take up to four rows after the bit rises, and channels 0
 and 1 lose 18 single-beat packets. This is a known defect of the 48-channel
-block, which is kept as released in 1.1. A source that feeds it single-beat
+block. A source that feeds it single-beat
 packets must keep the rule above and not rely on the tolerance of the breach
 rule.
 
