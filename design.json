@@ -59,7 +59,7 @@
       "+test=xoff",
       "+test=cancel,calendar",
       "+test=pool,low_reserve",
-      "+test=pacing,table_write",
+      "+test=pacing,table_write,rate_raise",
       "+test=bursts,short_latency",
       "+test=resets,reset_first_beat",
       "+test=malformed",

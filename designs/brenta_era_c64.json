@@ -61,7 +61,7 @@
       "+test=isolation",
       "+test=bound,low_reserve",
       "+test=upper",
-      "+test=pacing,table_write",
+      "+test=pacing,table_write,rate_raise",
       "+test=bursts,short_latency",
       "+test=resets,reset_first_beat",
       "+test=malformed",

@@ -3777,6 +3777,148 @@ module brenta_era_tb;
     reg_expect(ADDR_CH_RATE + 16'(c));
   endtask
 
+  // rate raise: a channel that has spent its allowance at a slow rate is given a fast one while its packets arrive
+
+  task automatic test_rate_raise();
+    int c;
+    int tick;
+    int allowance;
+    int quiet_cycles;
+    int taken;
+    logic [31:0] slow;
+    logic [31:0] fast;
+    logic [31:0] old_cfg;
+    logic [31:0] old_rate;
+    logic [31:0] old_burst;
+    logic [31:0] old_tick;
+    logic [31:0] old_sizes;
+    longint paced_at;
+    longint charged;
+    longint sent;
+    longint rise;
+    longint growth;
+    longint bound;
+    realtime drive;
+    bit failed;
+
+    drain();
+    quiet();
+    c = 4;
+    allowance = 1024;
+    slow = 32'hFFFF_0001;
+    fast = 32'h0400_4000;
+    old_cfg = registers.ch_cfg[c];
+    old_rate = registers.ch_rate[c];
+    old_burst = registers.ch_burst[c];
+    old_tick = registers.read(ADDR_WHEEL_TICK);
+    old_sizes = registers.read(ADDR_BURST);
+    if (old_tick != 32'd16) begin
+      reg_write(ADDR_WHEEL_TICK, 32'd16);
+    end
+    if (old_sizes != 32'h0000_0802) begin
+      reg_write(ADDR_BURST, 32'h0000_0802);
+    end
+    if (registers.paced(c)) begin
+      unpace(c);
+      drain();
+    end
+    reg_write(ADDR_CH_BURST + 16'(c), 32'(allowance));
+    tick = registers.tick();
+
+    // A credit brought up to date a few ticks before the write hides a new rate counted from that update. The
+    // scrub updates every channel at least every 10 * CHANNELS cycles, so the offsets run twice, with quiet
+    // times half a scrub round apart.
+    for (int round = 0; round < 2; round++) begin
+      quiet_cycles = 150 + round * 5 * channel_count;
+      for (int offset = -1; offset <= 6; offset++) begin
+        for (int parity = 0; parity < 2; parity++) begin
+
+          // allowance spent at the slow rate
+          paced_at = cycle;
+          reg_write(ADDR_CH_RATE + 16'(c), slow);
+          reg_write(ADDR_CH_CFG + 16'(c), registers.ch_cfg[c] | 32'h2);
+          charged = stream.channel_charged[c];
+          for (int k = 0; k < allowance / 128; k++) begin
+            push_packet(c, 128, cycle + 1 + 2 * k);
+          end
+          run(quiet_cycles);
+          sent = stream.channel_charged[c] - charged;
+          if (sent != allowance) begin
+            fail($sformatf("paced channel %0d is charged %0d bytes for packets of its allowance of %0d", c, sent,
+                           allowance));
+          end
+
+          // The request level rises at the third ring edge after the word is driven, so the word waits for the
+          // edge that puts the first beat at the offset on a cycle of the wanted parity.
+          while (1) begin
+            drive = RING_PHASE + RING_PERIOD * ($floor(($realtime - RING_PHASE) / RING_PERIOD) + 1);
+            rise = longint'($floor((drive + 2.5 * RING_PERIOD) / (period_ns * 1ns)));
+            if ((rise + offset) % 2 == parity) begin
+              break;
+            end
+            step();
+          end
+
+          // six rows, below the share less the allowance A at either channel count
+          for (int k = 0; k < 3; k++) begin
+            push_packet(c, 256, rise + offset + 4 * k);
+          end
+
+          // bytes since pacing against the bucket at the slow rate up to the rise and at the fast rate after it
+          failed = 0;
+          taken = -1000;
+          directed_start = -1;
+          fork
+            reg_write(ADDR_CH_RATE + 16'(c), fast);
+            while (cycle < rise + 96) begin
+              step();
+              if (taken < -100 && directed_start >= 0) begin
+                taken = directed_start - rise;
+              end
+              if (cycle <= rise) begin
+                growth = longint'(slow[15:0]) * ((cycle - paced_at) / tick + 1);
+              end else begin
+                growth = longint'(slow[15:0]) * ((rise - paced_at) / tick + 1) +
+                         longint'(fast[15:0]) * ((cycle - rise) / tick + 1);
+              end
+              bound = 256 * (allowance + 128 * registers.max_rows()) + growth;
+              sent = stream.channel_charged[c] - charged;
+              if (!failed && 256 * sent > bound) begin
+                fail($sformatf("channel %0d sends %0d bytes, bound %0d, %0d cycles after its rate write (offset %0d)",
+                               c, sent, bound / 256, cycle - rise, taken));
+                failed = 1;
+              end
+            end
+          join
+          if (ring_request_time < drive - 0.01ns || ring_request_time > drive + 0.01ns) begin
+            fail($sformatf("rate write of channel %0d driven at %0t, not %0t", c, ring_request_time, drive));
+          end
+          if (taken != offset) begin
+            note($sformatf("first beat on channel %0d taken at offset %0d, not %0d", c, taken, offset));
+          end
+
+          unpace(c);
+          drain();
+        end
+      end
+    end
+
+    // registers as they were
+    reg_write(ADDR_CH_CFG + 16'(c), old_cfg);
+    reg_write(ADDR_CH_RATE + 16'(c), old_rate);
+    reg_write(ADDR_CH_BURST + 16'(c), old_burst);
+    if (old_tick != 32'd16) begin
+      reg_write(ADDR_WHEEL_TICK, old_tick);
+    end
+    if (old_sizes != 32'h0000_0802) begin
+      reg_write(ADDR_BURST, old_sizes);
+    end
+    reg_expect(ADDR_CH_CFG + 16'(c));
+    reg_expect(ADDR_CH_RATE + 16'(c));
+    reg_expect(ADDR_CH_BURST + 16'(c));
+    drain();
+  endtask
+
   // first beat after a core reset, held at the west pins through the sweep
 
   task automatic test_reset_first_beat();
@@ -4133,6 +4275,7 @@ module brenta_era_tb;
       "upper": test_upper();
       "late": test_late();
       "table_write": test_table_write();
+      "rate_raise": test_rate_raise();
       "reset_first_beat": test_reset_first_beat();
       "low_reserve": test_low_reserve();
       "short_latency": test_short_latency();
