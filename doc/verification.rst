@@ -445,6 +445,20 @@ most of them in ``low_reserve``, which writes the share of every channel.
        before the write, as ``pacing`` left it) and keeps the bucket bound
      - interface, section "Registers": a write to ``CH_RATE`` or
        ``CH_BURST`` takes effect from the channel's next charge
+   * - ``rate_raise``
+     - ``pacing,table_write,rate_raise``
+     - channel 4 paced at 1/256 byte per tick with an allowance of 1024
+       bytes, which eight one-row packets spend; after a quiet time
+       ``CH_RATE[4]`` raised to 64 bytes per tick while three packets of 256
+       bytes arrive, their first beat -1 to 6 cycles after the ring node's
+       request level rises, on both cycle parities, and the whole range again
+       with the quiet time 5 x ``CHANNELS`` cycles longer
+     - the bytes sent since pacing stay within the allowance and BurstMax
+       plus the slow rate up to the rise of the request level and the fast
+       rate after it, each with one tick to spare
+     - interface, sections "Registers" and "Pacing": a write to ``CH_RATE``
+       takes effect from the channel's next charge, and a channel whose
+       credit is negative waits until it is back to zero
    * - ``reset_first_beat``
      - ``resets,reset_first_beat``
      - four core resets; through each the first beat of a packet of 1 to 4
