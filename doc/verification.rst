@@ -420,11 +420,13 @@ channels (mutants-c64-1, below), whose runs printed, among others::
 Directed tests of mended defects
 --------------------------------
 
-Four tests hold the block to rules that the RTL of release 1.2 broke. Each
-has a ``+test`` name of its own, is written from the rule at the ports and
-registers, and runs last in the simulation of an existing run at both
-channel counts. They take about 12,500 core cycles in all,
-most of them in ``low_reserve``, which writes the share of every channel.
+Five tests hold the block to rules that earlier RTL broke: four that the
+RTL of release 1.2 broke, and ``rate_raise``, which the RTL of release 1.3
+broke. Each has a ``+test`` name of its own, is written from the rule at the
+ports and registers, and runs last in the simulation of an existing run at
+both channel counts. They take about 32,500 core cycles in all, most of them
+in ``rate_raise`` (32 trials) and ``low_reserve``, which writes the share of
+every channel.
 
 .. list-table::
    :header-rows: 1
@@ -493,8 +495,19 @@ most of them in ``low_reserve``, which writes the share of every channel.
 
 On the RTL of release 1.2 ``reset_first_beat`` passed at 48 channels and
 failed at 64, and the other three failed at both channel counts; run record
-bench-defects-1 gives the lines that they printed. On the current RTL all four
-pass at both channel counts.
+bench-defects-1 gives the lines that they printed. On the RTL of release 1.3
+``rate_raise`` failed at both channel counts in 4 of its 32 trials (run
+record bench-rate-1). On the current RTL all five pass at both channel
+counts.
+
+``rate_raise`` sees the defect only when the channel's credit was last
+brought up to date some ticks before the write, about four ticks for a sure
+catch. The scrub's phase decides that, which is why the range of offsets runs
+twice with quiet times half a scrub round apart. Only 4 of the 32 trials fall
+in that window at either channel count, with a margin of 64 bytes at the
+first failing cycle. The check counts bytes at the pins and the fast rate
+from the rise of the request level, so extra credit of less than about three
+ticks passes it.
 
 The 64-channel derivative
 -------------------------
