@@ -7,9 +7,10 @@ listed below with its fix and the bench run or flow run that covers it. Runs
 are named by the bench's ``+test`` argument. The second review's cases are
 numbered S1 to S6. The review of the post-route timing ECO of release 1.1
 gave E1 to E7, which are covered by layout and sign-off runs. The review of
-the 64-channel derivative's plan gave D1 to D5, and its closure D6 to D8 and
-D9. F1 to F5 are defects of the RTL of release 1.2 found at the ports of both
-levels against the interface, each mended in release 1.3.
+the 64-channel derivative's plan gave D1 to D5, and its closure D6 to D8,
+D9, D10 and D11. F1 to F5 are defects of the RTL of release 1.2 found at the ports
+of both levels against the interface, each mended in release 1.3, and F6 is
+one of release 1.3, mended in release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -382,3 +383,42 @@ levels against the interface, each mended in release 1.3.
      - the handshake model and ``make model-handshake-reset-error``
        (specification, section "Protocol models"); a two-state simulation
        cannot show it
+   * - F6
+     - A ``CH_RATE`` write committed by a recheck, followed in the next cycle
+       by a charge of the same channel, counted the new rate over every tick
+       since the channel's last stored update, because the charge read the
+       stored credit before the recheck's result landed. A channel whose
+       rate was raised could send up to its allowance early.
+     - serious
+     - A charge that follows an operation of its own channel by one cycle
+       starts from that operation's result, taken from stage 3 in stage 2,
+       with its ticks counted from the operation's position.
+     - ``rate_raise`` at both levels (bench-rate-1)
+   * - D10
+     - On the RTL of release 1.4 a row's read registers gathered in the
+       corner east of the row, level with the macros, and their wires ran
+       over the macros on M6, and hold buffers of the last macro's pins were
+       legalised behind it. Global route overflowed 23 edges at 64 channels
+       and 12 at 48.
+     - serious
+     - A soft blockage keeps global placement out of the corners east of
+       both macro rows, and a hard strip of 25 um behind the last macro of
+       each row leaves the channel mouth the nearest site for its pins.
+     - route-7 and route-c64-6 (global route overflow and the layout
+       pictures); the floorplan check's ``corners`` item
+   * - D11
+     - The timing-driven repair inside global placement rebuffers an input
+       with a pair of inverters, and the first inverter, the only cell on the
+       port net, stood 10 to 137 um from its pin (190 inputs at 48 channels
+       and 160 at 64 in release 1.3). Neither the resize hook nor the
+       floorplan check counted inverters, so the timing views lost those
+       wires unseen. Hold and setup repair also put buffers on 95 input nets
+       of the derivative, up to 120 um from their pins, on the RTL of
+       release 1.4.
+     - serious
+     - An inverter that is the only cell on a port net counts as a port
+       buffer in the resize hook, the kept sites and the floorplan check. A
+       repair buffer that takes a port net after the tree's repair or the
+       repair at global route moves to its pin.
+     - route-7 and route-c64-6 (floorplan check's port buffers, 8 listed
+       misses at each level, all scan pairs over the north macro row)

@@ -97,9 +97,9 @@ used. This gives 278 / 24.3 = 11.4 um, and the channel is 223 sites, 12.042
 um between the macro edges. The metadata and wheel bank 0 channel carries
 285 signals (75 and 210) in the same width.
 
-The mouth of each channel holds the pair's 128 read registers, the write
-drivers and about 440 hold buffers, about 80 um2 in all. At 60% density this
-is a patch of about 12 x 11 um, no wider than the channel.
+The mouth of each channel holds the write drivers and the hold buffers of
+the pair's inputs. The read registers are placed between the rows toward the
+packer, which stands at the east edge.
 
 Blockages
 ---------
@@ -110,6 +110,21 @@ cut, because the tap cell step cuts rows only around macros and would
 otherwise leave short rows with end caps in the channels. The channel
 between the metadata macro and wheel bank 0 is as deep as wheel bank 0
 (33.6 um), from 158.512 um to the core edge. The macros are placed LOCKED.
+
+The corners east of the macro rows, level with the macros, get two more
+blockages each. A row's read data leaves its macros near the row's south
+edge (north row) or the die edge (south row), and over the macros only M6
+runs horizontally. Read registers placed in the corner beside the packer drew
+their wires along the row on M6, and global route overflowed where they came
+down (23 edges at 64 channels, 12 at 48). A soft blockage from the row's end
+to the core's east edge keeps global placement out of the corner, and the
+registers then stand between the rows. The last macro of each row faces
+west, so a hold buffer of one of its pins more than a macro width above the
+channel mouth was legalised behind it, and its two wires crossed the macro.
+A hard blockage 25 um wide behind the last macro, with its rows cut, makes
+the mouth the nearer site even for the deepest pin (39 um above the mouth,
+against 16.72 + 25 um). East of it the rows stay for the port buffers of the
+east pins, which detailed placement may place under the soft blockage.
 
 Pins
 ----
@@ -260,6 +275,8 @@ each item and exits with 1 if any item fails or any input can't be read.
                 channel, pairs less than one site apart, metadata and wheel
                 bank 0 west of word 0, wheel bank 1 west of word 8
    blockages    a hard placement blockage over every pin channel
+   corners      a hard blockage 25 um behind the last macro of each row, and
+                a soft one over the rest of each east corner
    pins         ``ing_*`` west on M4 or M6, ``pcs_*`` and ``fc_*`` east on
                 M4 or M6, all others north on M5, none south
    layers       MIN_ROUTING_LAYER M2 and MAX_ROUTING_LAYER M7 in the flow

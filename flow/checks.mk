@@ -32,17 +32,15 @@ check-floorplan: $(PLACED_DEF)
 	  FLOORPLAN_CHECK_CHAINS=$(CURDIR)/$(FLOW_WORK)/scan_chains.txt FLOORPLAN_CHECK_STAGE=placed
 
 # Port buffers that stand more than 4 um beyond the nearest row to their pins in the final layouts,
-# listed by level, so that the floorplan check fails on any other. Each is one of three kinds: a scan
-# pair over the north macro row, whose buffers detailed placement found no free site for within 7 to
-# 16 um of the row below; a repair buffer that took the port net from its port buffer (rebuffer); a hold
-# buffer that hold repair at global route put between the pin and its port buffer, beside the loads
-# (route-c64-5).
+# listed by level, so that the floorplan check fails on any other. All are the buffers of the four scan
+# pairs over the north macro row, for which detailed placement finds no free site within 7 to 15 um of
+# the row below (route-7, route-c64-6).
 ifeq ($(LEVEL),brenta_era)
-PORT_BUFFER_MISSES ?= scan_out[46] scan_out[47] scan_in[48] scan_out[48] scan_in[49] scan_out[49]
+PORT_BUFFER_MISSES ?= scan_in[46] scan_out[46] scan_in[47] scan_out[47] scan_in[48] scan_out[48] \
+                      scan_in[49] scan_out[49]
 else
-PORT_BUFFER_MISSES ?= scan_out[50] scan_out[51] scan_in[52] scan_out[52] scan_in[53] scan_out[53] \
-                      ing_data[432] ing_data[440] ing_data[444] ing_data[479] ing_data[480] ing_data[483] \
-                      ing_data[492] scan_in[3] scan_in[50] scan_in[55] scan_in[62]
+PORT_BUFFER_MISSES ?= scan_in[50] scan_out[50] scan_in[51] scan_out[51] scan_in[52] scan_out[52] \
+                      scan_in[53] scan_out[53]
 endif
 
 # the same targets on the final layout: utilization, macros, pins, layers, SLVT share, chains and port
@@ -53,8 +51,9 @@ final-floorplan:
 	  FLOORPLAN_CHECK_DESIGN=$(CURDIR)/$(FINAL_DEF) FLOORPLAN_CHECK_CONFIG="$(addprefix $(CURDIR)/,$(FLOORPLAN_CONFIGS))" \
 	  FLOORPLAN_CHECK_CHAINS=$(CURDIR)/$(FLOW_WORK)/scan_chains.txt FLOORPLAN_CHECK_PORT_MISSES="$(PORT_BUFFER_MISSES)"
 
-# The same check must fail on a macro turned R180 and a pin on the south edge, and on a port buffer
-# 20 um from its pin for that buffer alone, with the buffer at its pin passing.
+# The same check must fail on a macro turned R180 and a pin on the south edge (whose east corners have
+# no blockages either), and on a port buffer 20 um from its pin for that buffer alone, with the buffer
+# at its pin passing.
 FLOORPLAN_CASES = tests/cases/floorplan
 FLOORPLAN_CASES_OUT = $(LEVEL_BUILD)/test/floorplan
 
@@ -67,7 +66,8 @@ test-check-floorplan: $(PLATFORM_STAMPS)/platform.done
 	@mkdir -p $(FLOORPLAN_CASES_OUT)
 	$(call floorplan_case,macro_r180_pin_south)
 	@grep -q '^FAIL  orientation .*is R180' $(FLOORPLAN_CASES_OUT)/macro_r180_pin_south.log && \
-	  grep -q '^FAIL  pins .*scan_in\[0\] on south' $(FLOORPLAN_CASES_OUT)/macro_r180_pin_south.log || \
+	  grep -q '^FAIL  pins .*scan_in\[0\] on south' $(FLOORPLAN_CASES_OUT)/macro_r180_pin_south.log && \
+	  grep -q '^FAIL  corners .*north row lacks a hard blockage' $(FLOORPLAN_CASES_OUT)/macro_r180_pin_south.log || \
 	  { echo "the floorplan check failed $(FLOORPLAN_CASES)/macro_r180_pin_south.def for another reason" >&2; exit 1; }
 	@echo "the floorplan check rejects $(FLOORPLAN_CASES)/macro_r180_pin_south.def"
 	$(call floorplan_case,port_buffer_moved)

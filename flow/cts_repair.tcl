@@ -150,6 +150,7 @@ if {[llength $strays] > 0} {
 }
 repair_timing_helper -hold
 set_dont_use $::env(DONT_USE_CELLS)
+port_site_takers
 
 detailed_placement
 check_placement

@@ -20,14 +20,13 @@ ECO_HOLD_AIM_PS = 15
 ECO_HOLD_LIST_PS = 15
 ECO_SETUP_MARGIN_PS = 5
 
-# The setup bound at SS keeps the routed start's slack less the margin for rerouting. The block's was
-# fixed at 62 ps from release 1.0's +67 ps; the derivative's is taken from its own start (start).
-# The overflow bound is the level's global-route floor (ROUTE_MAX_OVERFLOW in its flow settings).
+# The setup bound at SS keeps the routed start's slack less the margin for rerouting, taken from each
+# level's own start (start). The overflow bound is the level's global-route floor (ROUTE_MAX_OVERFLOW in
+# its flow settings).
+ECO_SETUP_BOUND_PS = start
 ifeq ($(LEVEL),brenta_era)
-ECO_SETUP_BOUND_PS = 62
 ECO_OVERFLOW_BOUND = 5
 else
-ECO_SETUP_BOUND_PS = start
 ECO_OVERFLOW_BOUND = 10
 endif
 ECO_BOUND_FILE = $(ECO_WORK)/setup_bound.txt

@@ -1,12 +1,14 @@
 # port buffers back at their pins
 # The stage's own repair is the last step that moves cells. A port buffer that it pulled off its pin
-# goes back, and only the nets that the move touches are routed again.
+# goes back, a repair buffer that took a port net goes to its pin, and only the nets that the moves
+# touch are routed again.
 source [file join [file dirname [info script]] port_sites.tcl]
 set port_congestion $::env(REPORTS_DIR)/congestion_post_port_buffers.rpt
 file delete $port_congestion
 set strays [port_site_strays]
 port_site_restore $strays
-if {[llength $strays] > 0} {
+set takers [port_site_takers]
+if {[llength $strays] > 0 || $takers > 0} {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $port_congestion

@@ -118,6 +118,7 @@ foreach index {0 1} {
   }
 }
 set meta [lindex $meta 0]
+set middle [expr {($core_ly + $core_uy) / 2}]
 
 # row geometry
 # Back-to-back macros abut exactly. Rounding each slot up to whole sites
@@ -208,6 +209,47 @@ foreach box $channels {
   block_region $block {*}[widen $box $halo_y $core]
 }
 
+# east corners
+# The packer sits at the east edge, and a row's read registers gathered
+# beside it in the corner level with the macros. Their wires then ran along
+# the row on M6, the one free horizontal layer over the macros, and
+# overflowed where they came down at the row's end. A soft blockage keeps
+# global placement out of the corners, so the registers stand clear of the
+# rows. A partial one would put the corners' taps under a blockage, which
+# detailed placement refuses.
+# The last macro of a row faces west, and hold buffers of its pins more than
+# its width above the channel mouth were legalised behind it, each wire
+# crossing the macro twice. A hard strip behind it, wider than the deepest
+# pin's distance to the mouth less the macro's width, leaves the mouth
+# nearer. East of the strip the rows stay for the port buffers.
+set behind [expr {round(25.0 * $dbu)}]
+foreach side {north south} {
+  set row_end $core_lx
+  set inner [expr {$side eq "north" ? $core_uy : $core_ly}]
+  dict for {index inst} $data {
+    set box [$inst getBBox]
+    if {([$box yMin] > $middle) == ($side eq "north")} {
+      set row_end [expr {max($row_end, [$box xMax])}]
+      set inner [expr {$side eq "north" ? min($inner, [$box yMin]) : max($inner, [$box yMax])}]
+    }
+  }
+  if {$side eq "north"} {
+    set y1 $inner
+    set y2 $core_uy
+    set soft_y1 [expr {$inner - $halo_y}]
+  } else {
+    set y1 $core_ly
+    set y2 $inner
+    set soft_y1 $core_ly
+  }
+  set strip_end [snap_up [expr {$row_end + $behind}] $site_width]
+  block_region $block $row_end $y1 $strip_end $y2
+  set soft_y2 [expr {$side eq "north" ? $core_uy : $inner + $halo_y}]
+  create_blockage -region [list [microns $row_end $dbu] [microns $soft_y1 $dbu] \
+    [microns $core_ux $dbu] [microns $soft_y2 $dbu]] -soft
+  puts "macros: $side-east corner from [microns $row_end $dbu] um, hard to [microns $strip_end $dbu] um"
+}
+
 # short row ends
 # The tap cell step cuts rows a halo away from each macro. A gap beside a
 # macro whose rows would come out under 14 um is closed, since such rows
@@ -218,7 +260,6 @@ if {[info exists ::env(MACRO_ROWS_HALO_X)]} {
 }
 set shortest [expr {round(14.0 * $dbu)}]
 set row_ends {}
-set middle [expr {($core_ly + $core_uy) / 2}]
 foreach side {north south} {
   set levels {}
   foreach inst $macros {

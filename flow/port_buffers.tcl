@@ -32,10 +32,12 @@ puts "port_buffers: $restored port buffers restored"
 # port buffers to their pins
 # Global placement pulls a port's buffer toward the logic, and left output nets up to 250 um long between
 # buffer and pin. Its timing-driven repair also buffers unbuffered inputs itself, and left such a buffer
-# 130 um from its pin in both levels, so any buffer that is the only cell on a port net counts. The timing
-# views leave that net out of their clock-to-output arcs, so each port buffer moves to its pin here, ahead
-# of repair, and the long wire ends up inside the block, where repair buffers it and the arcs count it.
-# Detailed placement then finds the nearest legal site.
+# 130 um from its pin in both levels, so any buffer that is the only cell on a port net counts. It also
+# rebuffers an input with a pair of inverters, and left the first up to 130 um from its pin (190 inputs
+# at 48 channels in release 1.3), so an inverter that is the only cell on a port net counts too. The
+# timing views leave that net out of their clock-to-output arcs, so each port cell moves to its pin here,
+# ahead of repair, and the long wire ends up inside the block, where repair buffers it and the arcs count
+# it. Detailed placement then finds the nearest legal site.
 set moved 0
 foreach port [$block getBTerms] {
   set net [$port getNet]
@@ -48,7 +50,7 @@ foreach port [$block getBTerms] {
   }
   set inst [[lindex $pins 0] getInst]
   set master [$inst getMaster]
-  if {![regexp {^(BUF|HB)} [$master getName]]} {
+  if {![regexp {^(BUF|HB|INV)} [$master getName]]} {
     continue
   }
   set box [$port getBBox]
@@ -60,4 +62,4 @@ foreach port [$block getBTerms] {
   $inst setPlacementStatus PLACED
   incr moved
 }
-puts "port_buffers: $moved port buffers moved to their pins"
+puts "port_buffers: $moved port buffers and inverters moved to their pins"

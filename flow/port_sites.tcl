@@ -21,7 +21,7 @@ proc port_site_buffers {} {
       continue
     }
     set inst [[lindex $pins 0] getInst]
-    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
       lappend buffers [list $port $inst]
     }
   }
@@ -103,6 +103,39 @@ proc port_site_strays {} {
     }
   }
   return $strays
+}
+
+# A repair buffer that takes a port net from its port buffer has no kept site, and the hold and setup
+# repairs left such buffers up to 120 um from their pins (95 inputs at 64 channels on the RTL of release
+# 1.4). Each one beyond the margin moves to its pin, as the resize hook moves the port buffers, and the
+# caller's detailed placement legalises it.
+proc port_site_takers {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach entry [port_site_buffers] {
+    lassign $entry port inst
+    set property [odb::dbStringProperty_find $inst port_site]
+    if {$property ne "NULL" && $property ne ""} {
+      continue
+    }
+    lassign [port_site_beyond_row $port $inst] distance beyond
+    if {$beyond <= $::port_site_margin * $dbu} {
+      continue
+    }
+    set master [$inst getMaster]
+    lassign [port_site_pin $port] pin_x pin_y
+    set x [expr {max([$core xMin], min($pin_x - [$master getWidth] / 2, [$core xMax] - [$master getWidth]))}]
+    set y [expr {max([$core yMin], min($pin_y - [$master getHeight] / 2, [$core yMax] - [$master getHeight]))}]
+    puts [format "port_sites: %s on %s moved to its pin from %.1f um" [$inst getName] [$port getName] \
+      [expr {double($distance) / $dbu}]]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  puts "port_sites: $moved repair buffers on port nets moved to their pins"
+  return $moved
 }
 
 # the caller's detailed placement legalises the buffers put back

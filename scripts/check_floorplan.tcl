@@ -284,6 +284,58 @@ foreach channel $channels {
 report blockages [expr {$channels ne {} && $faults eq {}}] \
   [expr {$faults eq {} ? "[llength $channels] pin channels under hard blockages" : [join $faults "; "]}]
 
+# east corners
+proc covered {block x1 y1 x2 y2 soft} {
+  set area 0.0
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft] != $soft || [$blockage getMaxDensity] > 0} {
+      continue
+    }
+    set box [$blockage getBBox]
+    set width [expr {min($x2, [$box xMax]) - max($x1, [$box xMin])}]
+    set height [expr {min($y2, [$box yMax]) - max($y1, [$box yMin])}]
+    if {$width > 0 && $height > 0} {
+      set area [expr {$area + double($width) * $height}]
+    }
+  }
+  expr {$area >= 0.99 * ($x2 - $x1) * ($y2 - $y1)}
+}
+
+set faults {}
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set strip [expr {round(25.0 * [$block getDbUnitsPerMicron])}]
+foreach side {north south} {
+  set row_end ""
+  dict for {index inst} $data {
+    set box [$inst getBBox]
+    if {([$box yMin] > $middle) != ($side eq "north")} {
+      continue
+    }
+    if {$row_end eq "" || [$box xMax] > $row_end} {
+      set row_end [$box xMax]
+    }
+    if {$side eq "north"} {
+      set y1 [$box yMin]
+      set y2 [$core yMax]
+    } else {
+      set y1 [$core yMin]
+      set y2 [$box yMax]
+    }
+  }
+  if {$row_end eq ""} {
+    lappend faults "no $side macro row"
+    continue
+  }
+  if {![covered $block $row_end $y1 [expr {$row_end + $strip}] $y2 0]} {
+    lappend faults "$side row lacks a hard blockage 25 um behind its last macro"
+  }
+  if {![covered $block [expr {$row_end + $strip}] $y1 [$core xMax] $y2 1]} {
+    lappend faults "$side-east corner lacks a soft blockage"
+  }
+}
+report corners [expr {$faults eq {}}] \
+  [expr {$faults eq {} ? "hard strip behind each row's last macro, soft blockage over the rest of each east corner" : [join $faults "; "]}]
+
 # pins
 set faults {}
 set counts [dict create west 0 east 0 north 0]
@@ -327,7 +379,7 @@ report pins [expr {$faults eq {}}] [expr {$faults eq {} ? \
   "[llength $faults] misplaced: [join [lrange $faults 0 9] {; }]"}]
 
 # port buffers at their pins
-# The only cell on a signal port's net is its port buffer. It must stand within 4 um of the nearest
+# The only cell on a signal port's net is its port buffer or inverter. It must stand within 4 um of the nearest
 # row to its pin, measured from pin centre to cell edge: 4 um of port net is about the 3 ps that the
 # timing views are held to at SS, and it leaves room for a buffer that its neighbours or a resize slid
 # a few sites along its row. A pin over a macro row is measured from the row below it. Global placement
@@ -355,7 +407,7 @@ if {[setting FLOORPLAN_CHECK_STAGE final] eq "placed"} {
       continue
     }
     set inst [[lindex [$net getITerms] 0] getInst]
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
       continue
     }
     set box [$bterm getBBox]
