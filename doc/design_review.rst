@@ -183,9 +183,9 @@ one of release 1.3, mended in release 1.4.
        setup falls to +55 ps, under the +62 ps bound.
      - serious
      - An edit stands only if the worst functional setup at SS, late derate
-       in, through every pin of each net that it touches stays at +67 ps
-       (the bound and 5 ps for rerouting). The cell goes on the short path's
-       own branch.
+       in, through every pin of each net that it touches stays at the bound
+       and 5 ps for rerouting (+67 ps in release 1.1). The cell goes on the
+       short path's own branch.
      - eco-1 (setup at SS before and after each round); signoff-6 and
        signoff-7 (setup at SS)
    * - E2
@@ -273,9 +273,11 @@ one of release 1.3, mended in release 1.4.
      - serious
      - The derivative's setup bound is its routed start's SS WNS less 5 ps,
        never below 0, and its overflow bound its own global-route floor.
+       Since release 1.4 the block's setup bound is taken the same way.
      - eco-c64-1 (bound +68.41 ps from a start of +73.41 ps) and
-       eco-c64-2 (+85.94 ps from +90.94 ps); the bound's computation is
-       tested on two start reports in CI
+       eco-c64-2 (+85.94 ps from +90.94 ps), eco-3 (+52.91 ps from
+       +57.91 ps); the bound's computation is tested on two start reports
+       in CI
    * - D4
      - The plan's first power grid figures (72 mW of SRAMs, 146 mA) read
        with the derivative's 150 to 155 mW suggest a 45% jump in current.

@@ -331,8 +331,9 @@ ECO's timing and sign-off's on the same layout. The cell goes on the short
 path's own branch: at the endpoint's data or scan input, or, where that
 input also ends a long path, at the next cell input back along the short
 path. An edit stands only if the worst functional setup at SS, late derate
-in, through every pin of each net that it touches stays at +67 ps (the
-+62 ps bound and 5 ps for the reroute) or does not change.
+in, through every pin of each net that it touches stays at the routed
+start's worst setup (the bound, which is that start less 5 ps, and 5 ps for
+the reroute) or does not change.
 
 The new cells are legalized into free sites next to their pins with every
 other cell locked, and the fill is placed again around them. No cell is
@@ -341,8 +342,8 @@ route, then detailed route), the supplies are connected again, and the next
 round starts from the extraction of that layout. Rounds stop when no check
 is under +11 ps, after three at most, and the best routed round is kept.
 The kept round must leave no hold check under +10 ps, keep setup at SS at
-+62 ps or more and add no global-route overflow edge (the flow's bound is
-five), or the stage fails. The flow's own final steps then write the final
+the bound or more and add no global-route overflow edge (the flow's bound is
+five edges at 48 channels and ten at 64), or the stage fails. The flow's own final steps then write the final
 database, DEF, netlist and GDS of the ECO'd layout.
 
 Sign-off holds the ECO'd layout to the flow's (its ``frozen`` check on ports,

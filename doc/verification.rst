@@ -407,14 +407,14 @@ channels (mutants-c64-1, below), whose runs printed, among others::
      - ``era_clock_gate`` line 9, clock inverted at the gate of channel 62's
        ``CH_CFG`` register in ``u_regs``
    * - ``check_repacing``
-     - ``era_pacer`` line 292, ``s3_valid`` stuck at 1 in channel 9's
+     - ``era_pacer`` line 294, ``s3_valid`` stuck at 1 in channel 9's
        ``state_write``
    * - ``check_guarantee_edge``
      - ``era_queues`` line 441, bit 0 of channel 24's ``guarantee_margin``
        stuck at 1
    * - ``check_release_phase``
-     - ``era_pacer`` line 353, ``s4_hit && s4_emit`` inverted for channel
-       0's ``due_q``, and the control mutant at line 359 that inverts the
+     - ``era_pacer`` line 355, ``s4_hit && s4_emit`` inverted for channel
+       0's ``due_q``, and the control mutant at line 361 that inverts the
        reset value of ``exact``
 
 Directed tests of mended defects
@@ -664,24 +664,24 @@ inside a packet of four beats, which holds for the block's share of 10 rows.
 The block's ``ring`` run passes at 64 channels.
 
 The mutant check at 64 channels catches 29 of its 30 mutants (96.7%, bar
-85%) and 15 of the 20 control mutants (75%, bar 70%) in signoff-c64-4. The
+85%) and 15 of the 20 control mutants (75%, bar 70%) in signoff-c64-5. The
 one survivor is the block's own, ``rst`` dropped from the reset of
 ``afull_d1_q`` (``era_queues`` line 657, see Surviving mutants). Four of the
 surviving control mutants lie in ``era_pacer`` and one in ``era_queues``,
 and none has a test yet:
 
-.. list-table:: Surviving control mutants, 64 channels (signoff-c64-4)
+.. list-table:: Surviving control mutants, 64 channels (signoff-c64-5)
    :header-rows: 1
 
    * - line
      - change
-   * - ``era_pacer`` 290
+   * - ``era_pacer`` 292
      - ``commit`` stuck at 1 in channel 34's ``rate_write``
-   * - ``era_pacer`` 387
+   * - ``era_pacer`` 389
      - ``!recheck_taken[c]`` inverted in ``pending[c] && !recheck_taken[c]``
-   * - ``era_pacer`` 595
+   * - ``era_pacer`` 597
      - ``issue_paced | paced[c]`` stuck at 1
-   * - ``era_pacer`` 598
+   * - ``era_pacer`` 600
      - ``issue_waiting | waiting[c]`` inverted
    * - ``era_queues`` 346
      - ``cq_row_q == 8'(r)`` inverted in ``cq_valid_q && cq_row_q == 8'(r)``
@@ -767,7 +767,7 @@ Sign-off's mutation check at 48 channels caught 27 of its 30 mutants (90%)
 and 16 of the 20 control mutants (80%) in signoff-4 and signoff-5. With the
 exact checks it catches 28 of 30 (93.3%, bar 85%) and again 16 of the 20
 control mutants (80%, bar 70%) in mutants-1, where ``check_release_phase``
-catches ``era_pacer`` line 353 (channel 0's ``due_q``). Those 48-channel
+catches ``era_pacer`` line 355 (channel 0's ``due_q``). Those 48-channel
 figures were taken on the RTL of release 1.2. On the current RTL the check
 gives no figure at 48 channels, because it needs every run to pass and
 ``late`` fails there (a pending row). The mutant check at 64 channels is
@@ -783,13 +783,13 @@ none of them is proved:
    ``era_queues`` line 657, ``rst`` dropped from   only the first reset cycle differs, and
    ``rst || core_busy`` for ``afull_d1_q``         every reader of the register is cleared by
    (both levels)                                   ``core_busy`` on the next edge
-   ``era_pacer`` line 359, ``waiting`` set while   after pacing starts the flag matters only
+   ``era_pacer`` line 361, ``waiting`` set while   after pacing starts the flag matters only
    a channel is unpaced (48 channels)              until the first charge, while the credit
                                                    still equals the allowance
    ==============================================  ==========================================
 
-The control mutants that survived at 48 channels were ``era_pacer`` lines 290,
-595 and 598, as at 64 channels, and line 359 with the reset value of
+The control mutants that survived at 48 channels were ``era_pacer`` lines 292,
+597 and 600, as at 64 channels, and line 361 with the reset value of
 ``exact`` inverted. ``check_release_phase`` catches that last one at 64
 channels (on channel 31) and not at 48, and why it misses there was not
 looked into.

@@ -192,6 +192,17 @@ from place-c64-1 on. The columns are those of the table above.
    signoff-c64-4  2026-12-24  d875db6           sign-off    +74.9     0         +11.0     n/a       0      19,361.5    49.5%        0.9%
                                                 (SIGNOFF
                                                 PASS)
+   grt-c64-3      2026-12-24  8786b68 (RTL      global      +45.4     0         +10.0     23        n/a    n/a         n/a          n/a
+                              of 1.4, flow of   route
+                              1.3)              (stop)
+   route-c64-6    2026-12-24  e3a8762           finish      +19.4     0         +9.8      1         0      19,464.8    49.6%        0.9%
+   eco-c64-5      2026-12-24  e3a8762           post-route  +52.5     0         +11.0     1         0      19,475.3    49.6%        0.9%
+                                                ECO
+   signoff-c64-5  2026-12-24  57e736c           sign-off    +53.1     0         +10.9     n/a       0      19,478.6    49.6%        0.9%
+                                                (SIGNOFF
+                                                PASS, own
+                                                checks 13
+                                                of 14)
    =============  ==========  ================  ==========  ========  ========  ========  ========  =====  ==========  ===========  ======
 
 place-c64-1, grt-c64-1, grt-c64-2 and route-c64-1 were built from the
@@ -237,6 +248,14 @@ Records:
   stage (eco-c64-4), 130 delay cells
 * :doc:`signoff-c64-4`: the recording run of release 1.3 for the
   derivative, ``SIGNOFF PASS`` with own checks 14 of 14
+* :doc:`bench-rate-1`: ``rate_raise`` failing on the RTL of release 1.3 at
+  both levels and passing on the mended pacer
+* :doc:`route-c64-6`: the derivative on the RTL of release 1.4 after grt-c64-3
+  overflowed 23 edges, with the corner blockages and port inverters of
+  route-7, and its ECO stage (eco-c64-5), 180 delay cells
+* :doc:`signoff-c64-5`: the recording run of release 1.4 for the
+  derivative, ``SIGNOFF PASS`` with own checks 13 of 14 (``compare-views``
+  failing at SS on ``pcs_data[0]``)
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
 --record``), from signoff-4 for 1.0 and from signoff-7 for 1.1, and its

@@ -21,16 +21,16 @@ brenta_era_c64,bench_ingress_latency_cycles,9
 brenta_era_c64,bench_late_rows_after_afull,2
 brenta_era_c64,bench_payload_gbps,417.1
 brenta_era_c64,bench_xoff_latency_cycles,5
-brenta_era_c64,cell_area_um2,19361.5
+brenta_era_c64,cell_area_um2,19478.6
 brenta_era_c64,core_area_um2,64001.6
 brenta_era_c64,die_area_um2,65109.1
 brenta_era_c64,excepted_endpoints,486
 brenta_era_c64,exceptions,10
-brenta_era_c64,hold_slack_ns,0.010985
+brenta_era_c64,hold_slack_ns,0.010945
 brenta_era_c64,max_delays_ns,1.176
 brenta_era_c64,period_ns,1.176
-brenta_era_c64,power_mw,150.537
-brenta_era_c64,setup_slack_ns,0.074943
-brenta_era_c64,synth_cells,105423
-brenta_era_c64,timed_endpoints,102890
-brenta_era_c64,wire_length_um,1.49245e+06
+brenta_era_c64,power_mw,150.697
+brenta_era_c64,setup_slack_ns,0.053148
+brenta_era_c64,synth_cells,105307
+brenta_era_c64,timed_endpoints,102894
+brenta_era_c64,wire_length_um,1.45434e+06
