@@ -17,10 +17,10 @@ Targets
    ====================  ====================================================
    ``make``              synthesis through placement
    ``make finish``       the flow's own layout to the GDS, which for the
-                         block of release 1.3 is route-6
+                         block of release 1.4 is route-7
                          (``build/flow/results/asap7/brenta_era/base``)
    ``make eco``          the post-route timing ECO on that layout, which for
-                         the block writes release 1.3's layout eco-2
+                         the block writes release 1.4's layout eco-3
                          (``build/flow/results/asap7/brenta_era/eco``)
    ``make views``        the hand-off views of the final layout
    ``make signoff``      the whole sign-off and the project's own checks on
@@ -75,7 +75,7 @@ side by side.
   early run and its floorplan and scan check.
 
 It ends with each step's time and a count of the steps that passed and
-failed. A trial from a clean checkout of commit d875db6 took 6 minutes, with
+failed. A trial from a clean checkout of commit f22ad68 took 5 minutes, with
 19 steps passed.
 
 Tools

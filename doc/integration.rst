@@ -8,28 +8,34 @@ by the register ring, the clocks, the resets and scan on its north edge. It
 uses metal up to M7, where the product's stack ends. This document gives
 what the chip needs to place, supply, time and test the two copies.
 
-The figures are those of release 1.3, whose RTL mends five defects of 1.2 at
-both levels (design review, F1 to F5). The block's layout is route-6 with its
-ECO eco-2, which added 100 hold delay cells after routing, built at commit
-d875db6. Its final DEF and GDS have the SHA-256 prefixes 4f5f8e017f5f and
-158d599b43f3. Its recording run signoff-10, at the same commit, reads
-``SIGNOFF OPEN brenta_era (not signed off)`` with 25 checks passed, and all 14
-of the project's own checks passed in the same run. ``bench``, ``coverage``,
-``mutants`` and ``gatesim`` stay open on the pending items of the ``late`` run
-alone, which is the known late-source defect described under "Almost-full rule
-of the source". The block is not signed off while that defect stands, and a
-top that uses it must keep the rule given there.
+The figures are those of release 1.4, whose RTL carries the mended pacer at
+both levels (design review, F6). The block's layout is route-7 with its ECO
+eco-3, which added 102 hold delay cells after routing, built at commit
+e3a8762. Its final DEF and GDS have the SHA-256 prefixes d0a4a8ccf657 and
+4b3e60d122f0. Its recording run signoff-11 was made at commit 57e736c, which
+keeps the RTL, constraints and flow of e3a8762. It reads ``SIGNOFF OPEN
+brenta_era (not signed off)`` with 25 checks passed, and 13 of the project's
+14 own checks passed in the same run, ``compare-views`` failing at SS.
+``bench``, ``coverage``, ``mutants`` and ``gatesim`` stay open on the pending
+items of the ``late`` run alone, which is the known late-source defect
+described under "Almost-full rule of the source". The block is not signed off
+while that defect stands, and a top that uses it must keep the rule given
+there.
 
 The 64-channel derivative ``brenta_era_c64`` is integrated in the same way,
-and each section below gives where it differs. Its layout is route-c64-5 with
-its ECO eco-c64-4, which added 130 hold delay cells after routing, built at
-commit d875db6. Its final DEF and GDS have the SHA-256 prefixes 9c31f904bf23
-and 79827feb32cf. Its recording run signoff-c64-4, at the same commit, reads
-``SIGNOFF PASS brenta_era_c64: 29 passed``, and all 14 of the project's own
-checks passed in the same run. The antenna, rebuilt, levels and faults checks
-do not apply to this level, and ``record`` does not apply to a recording run.
-"Releases and status" gives the runs that sign each release. The derivative's
-views pass every view check of the project (see Rebuilding the views).
+and each section below gives where it differs. Its layout is route-c64-6
+with its ECO eco-c64-5, which added 180 hold delay cells after routing, built
+at commit e3a8762. Its final DEF and GDS have the SHA-256 prefixes
+e30681e74d08 and 22d56aa1e87a. Its recording run signoff-c64-5, at commit
+57e736c, reads ``SIGNOFF PASS brenta_era_c64: 29 passed``, and 13 of the
+project's 14 own checks passed in the same run, ``compare-views`` failing at
+SS. The antenna, rebuilt, levels and faults checks do not apply to this
+level, and ``record`` does not apply to a recording run. "Releases and
+status" gives the runs that sign each release.
+
+At both levels a few port arcs of the SS timing views differ from the block's
+own timing by more than the comparison's 3 ps, which the flow does not close
+yet (see Port nets and Rebuilding the views).
 
 Outline and placement
 ---------------------
@@ -102,19 +108,19 @@ order along each edge is given in the floorplan notes.
 
 Every pin is on a track of its layer and reaches the die edge. The west
 pins stop below the north macro row, so the top 43 um of the west edge
-carries no pin. The floorplan check of the final layout in signoff-10 counts
+carries no pin. The floorplan check of the final layout in signoff-11 counts
 593 pins on the west edge, 666 on the east and 269 on the north, and the
-abstract written from eco-2 gives the spans in the table.
+abstract written from eco-3 gives the spans in the table.
 
 The derivative keeps the block's west and east pins and adds six scan pairs
 on the north edge, spread over the whole edge as the block's 64 are. Its
 spans follow its taller and wider die, and its west pins again stop below the
 north macro row (159.120 um), leaving the top 43 um of the west edge free.
-The floorplan check of the final layout in signoff-c64-4 counts 593 pins on
+The floorplan check of the final layout in signoff-c64-5 counts 593 pins on
 the west edge, 666 on the east and 281 on the north, as in the table, and the
-abstract written from eco-c64-4 gives the same spans.
+abstract written from eco-c64-5 gives the same spans.
 
-.. table:: Pins of ``brenta_era_c64`` by edge and layer (eco-c64-4)
+.. table:: Pins of ``brenta_era_c64`` by edge and layer (eco-c64-5)
 
    =====  =====  =====  ================
    edge   layer  pins   span (um)
@@ -158,18 +164,18 @@ rule is judged at the block's pins, so a register stage that the top adds on
 ``ing_afull`` or on the ingress beats counts against the source's reaction.
 
 The two levels differ in what the block does with a late reaction. The
-48-channel block counts a row start as a breach only when the bit was high
-in each of the four cycles before it, so a reaction within four cycles is
+48-channel block counts a row start as a breach only when the bit was high in
+each of the four cycles before it, so a reaction within four cycles is
 tolerated, except with single-beat packets. There a late source adds up to
 four rows to a channel, one more than the allowance, and with the pool at its
 reserve the free rows run out, so channels below their guarantee lose beats
 although their source kept the rule (18 packets on channels 0 and 1,
-bench-late-1). This is a known defect of the block, left open in release 1.3.
-In signoff-10 the ``late`` run fails on it on the RTL and on both netlists,
-and ``coverage`` and ``mutants``, which need every run to pass, stay open
-with it. The block is not signed off while the defect stands. Until the RTL
-is mended, sources that feed a 48-channel copy single-beat packets must keep
-the rule exactly, with no late reaction, as at 64 channels.
+bench-late-1). This is a known defect of the block, and the RTL does not mend
+it. In signoff-11 the ``late`` run fails on it on the RTL and on both
+netlists, and ``coverage`` and ``mutants``, which need every run to pass, stay
+open with it. The block is not signed off while the defect stands. Until the
+RTL is mended, sources that feed a 48-channel copy single-beat packets must
+keep the rule exactly, with no late reaction, as at 64 channels.
 
 At 64 channels the breach rule is the source's rule itself, and no late
 reaction is tolerated. A row started in the cycle after the bit is high at the
@@ -198,7 +204,7 @@ derivative.
 The reset share is 7 rows plus the allowance, 10 rows at 48 channels and 9
 at 64. At 64 channels a share of 8 rows let a lone channel reach 387.1 Gb/s
 against 394, and 9 rows gave 409.8 Gb/s (bench-c64-share-1). In
-signoff-c64-4 the derivative's isolation run passes and its workload run
+signoff-c64-5 the derivative's isolation run passes and its workload run
 reached a payload of 417.1 Gb/s. Software that raises the guarantee must keep
 ``CHANNELS * (guarantee + A) + reserve`` at most 256, where A is the
 allowance. A ``POOL_CFG.reserve`` below 3 rows acts as 3 at both levels
@@ -247,28 +253,28 @@ own M7 straps continued across the north and south edges on the same x.
    :widths: 30 35 35
 
    * -
-     - ``brenta_era`` (signoff-10)
-     - ``brenta_era_c64`` (signoff-c64-4)
+     - ``brenta_era`` (signoff-11)
+     - ``brenta_era_c64`` (signoff-c64-5)
    * - power, ``workload``
-     - 148.9 mW, 123.5 mW of it in the macros
-     - 150.5 mW, 123.9 mW of it in the macros
+     - 149.2 mW, 123.5 mW of it in the macros
+     - 150.7 mW, 123.8 mW of it in the macros
    * - current per copy at 0.7 V
-     - 212.8 mA
-     - 215.1 mA
+     - 213.1 mA
+     - 215.3 mA
    * - IR drop limit, block and top
      - 3% (21 mV) on each rail
      - 3% (21 mV) on each rail
    * - IR drop in the block
-     - VDD 1.58% (11.1 mV), VSS 1.62% (11.4 mV)
-     - VDD 1.76% (12.3 mV), VSS 1.76% (12.3 mV)
+     - VDD 1.67% (11.7 mV), VSS 1.59% (11.1 mV)
+     - VDD 1.79% (12.6 mV), VSS 1.79% (12.6 mV)
    * - left to the top
-     - VDD 1.42% (9.9 mV), VSS 1.38% (9.6 mV)
-     - VDD 1.24% (8.7 mV), VSS 1.24% (8.7 mV)
+     - VDD 1.33% (9.3 mV), VSS 1.41% (9.9 mV)
+     - VDD 1.21% (8.4 mV), VSS 1.21% (8.4 mV)
 
 The power counts each macro's Liberty power and an assumed figure on top of
 it, so the power, the current, the drop and the share left to the top are
 estimates at both levels. The rest of each copy, its logic and clock trees,
-takes 25.4 mW in the block and 26.6 mW in the derivative. The share left to
+takes 25.7 mW in the block and 26.9 mW in the derivative. The share left to
 the top is the drop allowed from the chip's supply to the strap ends of each
 copy. The analysis feeds each rail at 332 points in the block and 340 in the
 derivative.
@@ -288,9 +294,10 @@ Clocks and resets
    ``ring_clk``  10        both        35, 8         ring node, chain 0
    ============  ========  ==========  ============  =========================
 
-The two clocks are asynchronous. In signoff-10 the mean clock latency of
-``core_clk`` at SS was 319.0 ps and the skew among the port registers
-19.8 ps. In signoff-c64-4 the derivative's were 302.2 ps and 27.4 ps.
+The two clocks are asynchronous. In signoff-11 the mean clock latency of
+``core_clk`` at SS was 316.1 ps and the skew among the port registers in
+functional mode 30.0 ps. In signoff-c64-5 the derivative's were 310.7 ps and
+31.6 ps.
 Neither ECO changed the clock tree, as the frozen check of each run confirms.
 The top balances its own clock tree against the latency in the Liberty views.
 
@@ -326,7 +333,7 @@ The block holds 64 scan chains and the derivative 70, each from
 ``scan_in[i]`` to ``scan_out[i]``, with ``scan_en`` common to all. Chains
 stay within one clock domain.
 
-.. list-table:: Scan chains of route-6 and route-c64-5, unchanged by the ECOs
+.. list-table:: Scan chains of route-7 and route-c64-6, unchanged by the ECOs
    :header-rows: 1
    :widths: 16 18 33 33
 
@@ -340,16 +347,16 @@ stay within one clock domain.
      - 252
    * - 1 and up
      - ``core_clk``
-     - 348 in chains 1 to 5, 347 in chains 6 to 63
-     - 351 in chains 1 to 36, 350 in chains 37 to 69
+     - 348 in chains 1 to 6, 347 in chains 7 to 63
+     - 351 in chains 1 to 37, 350 in chains 38 to 69
    * - all
      -
-     - 22,118
-     - 24,438
+     - 22,119
+     - 24,439
 
 A full shift takes 348 cycles in the block and 351 in the derivative. Both
 clocks run at 10 ns in scan shift mode. The scan shift check of each final
-netlist passes in signoff-10 and signoff-c64-4.
+netlist passes in signoff-11 and signoff-c64-5.
 
 ``scan_en`` is static within a test pattern and has no hold requirement.
 The top changes it only between shift and capture, with both clocks stopped
@@ -393,44 +400,55 @@ differently.
 Port nets
 ~~~~~~~~~
 
-The clock-to-output arcs leave out the delay of the output port's own net,
-from its last driver to the pin. Every port buffer therefore stands at its
-pin, so that only a few um of net are left beyond it. The flow takes each port
-buffer to its pin ahead of repair after global placement, and with it any
-buffer that is the only cell on a port net, such as one that the repair inside
-global placement adds to an unbuffered input (design review, D9). Detailed
-placement records the site of each port buffer at its pin, and a buffer that a
-later repair pulls more than 4 um off it is put back. The floorplan check
-measures every port buffer of the final layout against the nearest row to its
-pin, with each level's known misses listed.
+The timing views leave out each port's own net, from the pin to the first
+cell of an input and from the last driver of an output to its pin. Every port
+buffer therefore stands at its pin, so that only a few um of net are left
+outside the views. The flow takes each port buffer to its pin ahead of repair
+after global placement, and with it any buffer that is the only cell on a
+port net, such as one that the repair inside global placement adds to an
+unbuffered input (design review, D9). That repair can also rebuffer an input
+with a pair of inverters, so an inverter that is the only cell on a port net
+counts as a port buffer. A repair buffer that takes a port net after the
+clock tree's repair or in the repair at global route is moved to its pin as
+well (D11). Detailed placement records the site of each port buffer at its
+pin, and a buffer that a later repair pulls more than 4 um off it is put
+back. The floorplan check measures every port buffer and inverter of the
+final layout against the nearest row to its pin, with each level's known
+misses listed.
 
-In signoff-10's floorplan check of eco-2, 1,314 of the block's 1,320 port
-buffers stand within 4 um of the nearest row to their pins. The six others
-are listed misses and belong to the scan pairs 46 to 49 over the north macro
-row, where detailed placement finds no free site nearer. The buffers of
-``scan_out[46]`` to ``[49]`` stand 45.9 to 60.7 um from their pins, and the
-hold buffers on ``scan_in[48]`` and ``[49]`` 50.9 and 46.0 um (route-6).
+Release 1.3 did not count inverters as port buffers. Its layouts left such an
+inverter up to 137 um from the pin on 190 inputs of the block and 160 of the
+derivative, and its timing views leave those wires out, so a top that was
+timed with the views of release 1.3 must be timed again with those of 1.4.
 
-In signoff-c64-4's floorplan check of eco-c64-4, 1,361 of the derivative's
-1,378 port buffers stand within 4 um of the nearest row to their pins, and
-the 17 others are listed misses:
+In signoff-11's floorplan check of eco-3, 1,502 of the block's 1,510 port
+buffers stand within 4 um of the nearest row to their pins. The eight others
+are listed misses, the buffers of the scan pairs 46 to 49 over the north
+macro row, where detailed placement finds no free site nearer. They stand
+46.5 to 60.1 um from their pins and 7.3 to 14.8 um beyond the nearest row.
 
-* Six belong to the scan pairs 50 to 53 over the north macro row, where
-  detailed placement finds no free site nearer. The buffers of
-  ``scan_out[50]`` to ``[53]`` stand 46.6 to 60.4 um from their pins, and
-  those of ``scan_in[52]`` and ``[53]`` 50.4 and 46.0 um.
-* Eleven are inputs whose port net holds a buffer that the repairs at global
-  route put between the pin and the port buffer, next to the loads. On
-  ``ing_data[432]``, ``[440]``, ``[444]``, ``[479]``, ``[480]``, ``[483]`` and
-  ``[492]`` it is a hold buffer 89.7 to 94.8 um from the pin, on
-  ``scan_in[50]``, ``[55]`` and ``[62]`` a hold buffer 52.8 to 68.2 um from
-  it, and on ``scan_in[3]`` a repair buffer 32.8 um from it (route-c64-5).
+In signoff-c64-5's floorplan check of eco-c64-5, 1,530 of the derivative's
+1,538 port buffers stand within 4 um of the nearest row to their pins. The
+eight others are listed misses, the buffers of the scan pairs 50 to 53 over
+the north macro row, 46.0 to 59.6 um from their pins and 7.4 to 14.3 um
+beyond the nearest row.
 
-The clock-to-output arcs of ``scan_out[46]`` to ``[49]`` in the block and
-``scan_out[50]`` to ``[53]`` in the derivative leave out the wire from their
-buffers to their pins. None of the listed ports, 6 in the block and 17 in the
-derivative, is in the comparison's sample below, so how far their arcs differ
-from the block's own timing was not measured.
+The arcs of ``scan_in`` and ``scan_out`` 46 to 49 in the block and 50 to 53 in
+the derivative leave out the wire between their pins and their buffers. None
+of these 16 ports is in the comparison's sample below, so how far their arcs
+differ from the block's own timing was not measured.
+
+A port cell within the 4 um can still leave more port net outside the views
+than the comparison allows. The tolerance of 3 ps leaves 2.4 ps for the port
+net, and a cell with a weak output or a large input takes more than that over
+a few um of wire. The port cells of ``pcs_ready`` in the block, a ``BUFx6f``
+with a large input, and of ``pcs_data[0]`` and ``scan_out[1]`` in the
+derivative, each an ``HB1xp67`` with a weak output, stand within the check's
+4 um, but their arcs differ by more than 3 ps at SS (see Comparison with the
+block's own timing). The flow does not close this yet. Placing each port cell
+on the free site next to its pin after the last repair, or holding the port
+cells' size, would close it. Ports outside the comparison's sample were not
+measured, and their cells can stand as far from their pins.
 
 Comparison with the block's own timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -457,10 +475,10 @@ clock-to-output table.
 
 The tolerance of 3 ps allows for the port net left beyond each buffer and
 for the writer's rounding to 0.01 ps. It is under the smallest hold slack
-that sign-off measured at FF (+11.0 ps at both levels) and under half of the
-hold uncertainty (8 ps).
+that sign-off measured at FF (+11.0 ps in the block and +10.9 ps in the
+derivative) and under half of the hold uncertainty (8 ps).
 
-.. list-table:: Largest difference, Liberty less block, in ps (eco-2 in signoff-10's own checks, eco-c64-4 in signoff-c64-4's)
+.. list-table:: Largest difference, Liberty less block, in ps (eco-3 in signoff-11's own checks, eco-c64-5 in signoff-c64-5's)
    :header-rows: 1
 
    * - arc
@@ -469,42 +487,55 @@ hold uncertainty (8 ps).
      - ``brenta_era_c64`` SS
      - ``brenta_era_c64`` FF
    * - setup
-     - +0.17
-     - +0.09
-     - +0.15
+     - -3.65
+     - +0.08
+     - -2.39
      - +0.07
    * - hold
      - +0.01
-     - -0.01
      - +0.01
+     - -0.00
      - +0.01
    * - clock-to-output, late
-     - -2.31
-     - -1.00
-     - -1.90
-     - -0.73
+     - -2.46
+     - -0.90
+     - -3.03
+     - -1.16
    * - clock-to-output, early
-     - -2.65
-     - -1.21
-     - -2.24
-     - -1.04
+     - -2.93
+     - -1.32
+     - -3.50
+     - -1.60
    * - late, times 1.05, against the derated block
-     - -2.42
-     - -1.05
-     - -2.00
-     - -0.77
+     - -2.58
+     - -0.94
+     - -3.18
+     - -1.22
    * - early, times 0.95, against the derated block
-     - -2.52
-     - -1.15
-     - -2.13
-     - -0.98
+     - -2.78
+     - -1.25
+     - -3.32
+     - -1.52
 
-Both levels pass. All 208 arcs of the block lie within 3 ps at SS and at FF,
-and its largest clock-to-output differences are on ``ring_out_data[0]``, up to
--2.65 ps for the early arc at SS. All 228 arcs of the derivative lie within
-3 ps as well. Its largest setup difference is on ``fc_valid[0]`` at SS and
-``fc_valid[7]`` at FF, its largest late clock-to-output difference on
-``pcs_ctrl[0]`` and its largest early one on ``scan_out[1]``, -2.24 ps at SS.
+Both levels fail at SS and pass at FF. At SS one of the block's 208 arcs is
+over the tolerance, the setup arc of ``pcs_ready`` for a falling input
+(-3.65 ps), and its largest clock-to-output differences are on
+``pcs_data[0]``, up to -2.93 ps for the early arc. Six of the derivative's
+228 arcs are over at SS, all for a rising output: the four clock-to-output
+arcs of ``pcs_data[0]`` (-3.03 to -3.50 ps) and the early and derated early
+arcs of ``scan_out[1]`` (-3.16 ps, and -3.00 ps, which is over 3 ps before
+rounding). At FF every arc lies within 3 ps at both levels, and the largest
+differences are on the early arc of ``pcs_data[0]`` (-1.32 ps in the block,
+-1.60 ps in the derivative). Each port over the tolerance has a port cell
+that leaves more net outside the views than the tolerance allows (see Port
+nets).
+
+A negative difference means that the view is faster than the block. On
+``pcs_ready`` the SS view asks 3.65 ps less setup than the block needs, and
+on the derivative's ``pcs_data[0]`` it gives the late clock-to-output 3.03 ps
+early (3.18 ps with the derate). A top timed with the SS views must allow that
+much more setup margin on these ports. The early arcs over the tolerance err
+on the safe side for the top's hold.
 
 Neither sample holds a port of the listed port-buffer misses (see Port
 nets). The derivative's sample also leaves out ``ing_afull[48]`` to ``[62]``
@@ -521,7 +552,7 @@ Hold margin inside the block
 
 The abstract carries the block's internal paths only through its arcs, so a
 top that reads the Liberty files sees none of the block's own hold margin.
-Release 1.3 keeps at least +10 ps of hold at every corner and in both modes,
+Release 1.4 keeps at least +10 ps of hold at every corner and in both modes,
 with the 8 ps hold uncertainty taken, for the top's flat timing; hold inside
 a block has read 4 to 6 ps worse there than in the block alone. The worst
 hold paths of each kind, at FF, in sign-off's timing (the same in both
@@ -531,76 +562,77 @@ modes):
    :header-rows: 1
 
    * - endpoint kind
-     - ``brenta_era`` (signoff-10)
-     - ``brenta_era_c64`` (signoff-c64-4)
+     - ``brenta_era`` (signoff-11)
+     - ``brenta_era_c64`` (signoff-c64-5)
    * - scan input
-     - +11.0 ps, a scan hop inside the pacer,
-       ``u_pacer.g_channel[6].allowance_q[3]`` to
-       ``u_pacer.g_channel[8].allowance_q[3]``
-     - +11.0 ps, a scan hop inside the calendar,
-       ``u_calendar.entry_channel[25][5]`` to
-       ``u_calendar.entry_channel[24][3]``
+     - +11.0 ps, a scan hop inside the queues,
+       ``u_queues.g_channel[31].park_valid_r`` to
+       ``u_queues.g_channel[9].park_half_r``
+     - +10.9 ps, a scan hop inside the queues,
+       ``u_queues.tag_alloc_q[2]`` to
+       ``u_queues.g_tag[2].tag_half_r``
    * - port input
      - +11.0 ps or more, path not read
-     - +11.0 ps or more, path not read
+     - +10.9 ps or more, path not read
    * - register to register (data input)
      - +11.0 ps or more, path not read
-     - +11.0 ps or more, path not read
+     - +10.9 ps or more, path not read
    * - macro input
      - +11.0 ps or more, path not read
-     - +11.0 ps or more, path not read
+     - +10.9 ps or more, path not read
    * - port output
-     - +54.4 ps, ``scan_out[54]``
-     - +59.5 ps, ``pcs_data[103]``
+     - +60.7 ps, ``scan_out[55]``
+     - +64.2 ps, ``ring_out_data[47]``
 
-Every hold check of the block has at least +17.5 ps at TT and +26.6 ps at
-SS. In the derivative every hold check has at least +12.3 ps at TT and
-+12.7 ps at SS, both on a scan hop inside the pacer
-(``u_pacer.g_channel[38].recip_q[13]`` to
-``u_pacer.g_channel[44].recip_q[13]``). The sign-off reports give the worst
-hold path of each corner and not of each kind, so the rows marked not read
-are bounded only by the worst path at FF. ``make hold-census`` prints the
-worst path of each kind from a sign-off run's own tables.
+Every hold check of the block has at least +14.2 ps at TT and +19.6 ps at SS,
+both on a scan hop inside the pacer (``u_pacer.g_queue[10].channel_q[5]`` to
+``u_pacer.queue_write[0]``). In the derivative every hold check has at least
++13.2 ps at TT and +17.4 ps at SS, both on a scan hop inside the pacer
+(``u_pacer.g_channel[17].recip_q[6]`` to
+``u_pacer.g_channel[43].recip_q[6]``). The sign-off reports give the worst
+hold path of each corner and not of each kind, so the rows marked not read are
+bounded only by the worst path at FF. ``make hold-census`` prints the worst
+path of each kind from a sign-off run's own tables.
 
-The block's ECO, eco-2, added 100 delay cells for hold at FF, 79 on scan
-inputs and 21 on functional endpoints. In the stage's own timing it took the
-worst hold check at FF from +7.60 ps at the routed start to +11.00 ps, and
-setup at SS went from +85.84 to +85.83 ps (route-6). The derivative's ECO,
-eco-c64-4, added 130 delay cells, 120 on scan inputs and 10 on functional
-endpoints. It took the worst hold check at FF from +7.32 ps to +11.00 ps, and
-setup at SS stayed at +75.78 ps (route-c64-5).
+The block's ECO, eco-3, added 102 delay cells for hold at FF, 72 on scan
+inputs, 28 on functional endpoints and 2 on macro inputs. In the stage's own
+timing it took the worst hold check at FF from +5.84 ps at the routed start to
++11.04 ps, and setup at SS went from +57.91 to +57.92 ps (route-7). The
+derivative's ECO, eco-c64-5, added 180 delay cells, 145 on scan inputs and 35
+on functional endpoints. It took the worst hold check at FF from +3.95 ps to
++11.02 ps, and setup at SS stayed at +52.50 ps (route-c64-6).
 
 ``make hold-cells`` sorts the hold buffers of the final layout by the
-endpoints that they serve. In the own checks of signoff-10 the block held
-5,823 of them (432.7 um2, 5.3% of the cells and 2.5% of their area), 5,723
-from the flow's hold repair and the ECO's 100. In those of signoff-c64-4 the
-derivative held 7,064 (523.0 um2, 5.7% of the cells and 2.7% of their area),
-6,934 from the flow's hold repair and the ECO's 130.
+endpoints that they serve. In the own checks of signoff-11 the block held
+6,426 of them (473.9 um2, 5.8% of the cells and 2.7% of their area), 6,324
+from the flow's hold repair and the ECO's 102. In those of signoff-c64-5 the
+derivative held 8,801 (670.0 um2, 7.0% of the cells and 3.4% of their area),
+8,621 from the flow's hold repair and the ECO's 180.
 
-.. table:: Hold buffers of ``brenta_era`` by endpoint kind (signoff-10)
-
-   ================================  ========  ======  ====  ======  ==========
-   endpoint kind                     buffers   flow    ECO   share   area (um2)
-   ================================  ========  ======  ====  ======  ==========
-   scan input                        2,923     2,844   79    50.2%   206.1
-   functional                        1,872     1,851   21    32.1%   147.4
-   macro input                       1,019     1,019   0     17.5%   78.7
-   more than one kind                9         9       0     0.2%    0.6
-   ``scan_en``, port output, clock   0         0       0     0.0%    0.0
-   all                               5,823     5,723   100   100.0%  432.7
-   ================================  ========  ======  ====  ======  ==========
-
-.. table:: Hold buffers of ``brenta_era_c64`` by endpoint kind (signoff-c64-4)
+.. table:: Hold buffers of ``brenta_era`` by endpoint kind (signoff-11)
 
    ================================  ========  ======  ====  ======  ==========
    endpoint kind                     buffers   flow    ECO   share   area (um2)
    ================================  ========  ======  ====  ======  ==========
-   scan input                        3,888     3,768   120   55.0%   271.9
-   functional                        2,411     2,401   10    34.1%   196.7
-   macro input                       691       691     0     9.8%    48.9
-   more than one kind                74        74      0     1.0%    5.4
+   scan input                        2,781     2,709   72    43.3%   196.8
+   functional                        2,491     2,463   28    38.8%   195.1
+   macro input                       999       997     2     15.5%   71.6
+   more than one kind                155       155     0     2.4%    10.4
    ``scan_en``, port output, clock   0         0       0     0.0%    0.0
-   all                               7,064     6,934   130   100.0%  523.0
+   all                               6,426     6,324   102   100.0%  473.9
+   ================================  ========  ======  ====  ======  ==========
+
+.. table:: Hold buffers of ``brenta_era_c64`` by endpoint kind (signoff-c64-5)
+
+   ================================  ========  ======  ====  ======  ==========
+   endpoint kind                     buffers   flow    ECO   share   area (um2)
+   ================================  ========  ======  ====  ======  ==========
+   scan input                        3,543     3,398   145   40.3%   249.1
+   functional                        3,892     3,857   35    44.2%   315.8
+   macro input                       1,313     1,313   0     14.9%   101.0
+   more than one kind                53        53      0     0.6%    4.2
+   ``scan_en``, port output, clock   0         0       0     0.0%    0.0
+   all                               8,801     8,621   180   100.0%  670.0
    ================================  ========  ======  ====  ======  ==========
 
 A top that times the block flat, from its netlist and SPEF, builds its own
@@ -611,19 +643,19 @@ Parasitics
 ~~~~~~~~~~
 
 The SPEF files, and the timing abstract written from them, come from
-OpenROAD's extraction of the final DEF with the kit's extraction rules and
-the cut resistances that the stack set-up writes, the same extraction as
-the sign-off command's (``6_final.spef`` equals sign-off's SS file apart
-from its date line). The rules hold one model with no corner scaling, so the
-three SPEF files carry the same resistance and capacitance, and the corners
-differ only in their cell libraries. On the block's final layout the flow
-reads the same clock latency as sign-off at every corner (319.0 ps mean at
-SS), setup at SS 0.1 ps below sign-off's (+85.8 against +85.9 ps) and the
-same hold at FF (+11.0 ps; ``make correlate`` in signoff-10's own checks). On
-the derivative's layout it reads the same mean clock latency (302.2 ps at
-SS), setup at SS 2.2 ps above sign-off's (+77.1 against +74.9 ps) and hold at
-FF 0.9 ps below (+10.1 against +11.0 ps; ``make correlate`` in
-signoff-c64-4's own checks).
+OpenROAD's extraction of the final DEF with the kit's extraction rules and the
+cut resistances that the stack set-up writes, the same extraction as the
+sign-off command's (``6_final.spef`` equals sign-off's SS file apart from its
+date line). The rules hold one model with no corner scaling, so the three SPEF
+files carry the same resistance and capacitance, and the corners differ only
+in their cell libraries. On the block's final layout the flow reads sign-off's
+clock latency within 0.1 ps at every corner (316.1 ps mean at SS), setup at SS
+1.0 ps below sign-off's (+57.9 against +58.9 ps) and the same hold at FF
+(+11.0 ps; ``make correlate`` in signoff-11's own checks). On the derivative's
+layout it reads a mean clock latency 0.1 ps above sign-off's (310.8 against
+310.7 ps at SS), setup at SS 0.6 ps below (+52.5 against +53.1 ps) and hold at
+FF 0.1 ps above (+11.0 against +10.9 ps; ``make correlate`` in signoff-c64-5's
+own checks).
 
 Abstract LEF
 ------------
@@ -700,16 +732,23 @@ the views to ``build/brenta_era_c64/views`` under the name
    ``<name>_<mode>.sdc``          constraints, func and shift
    =============================  ============================================
 
-In signoff-10 the block's views, built on eco-2, passed the view check with
-all 1,528 signal pins of the abstract matching the final DEF, ``make
-test-views`` rejected every broken copy, and ``make compare-views`` passed
-at SS and FF. The views are fit for hand-off as far as these checks go, but
-the block itself is not signed off while the late-source defect stands (see
-Almost-full rule of the source). The arcs of its six ports with listed
-port-buffer misses were not compared (see Port nets).
+In signoff-11 the block's views, built on eco-3, passed the view check with
+all 1,528 signal pins of the abstract matching the final DEF, and ``make
+test-views`` rejected every broken copy. ``make compare-views`` passed at FF
+and failed at SS on the setup arc of ``pcs_ready``, whose port cell leaves
+more port net outside the views than the tolerance allows (see Port nets).
+By the project's own bar the views are not fit for hand-off at that port,
+and elsewhere they are fit as far as these checks go. The block itself is not
+signed off while the late-source defect stands (see Almost-full rule of the
+source). The arcs of its eight ports with listed port-buffer misses were not
+compared.
 
-In signoff-c64-4 the derivative's views, built on eco-c64-4, passed the view
-check with all 1,540 signal pins of the abstract matching the final DEF,
-``make test-views`` rejected every broken copy, and ``make compare-views``
-passed at SS and FF, so they are fit for hand-off as far as these checks go.
-The arcs of its 17 ports with listed port-buffer misses were not compared.
+In signoff-c64-5 the derivative's views, built on eco-c64-5, passed the view
+check with all 1,540 signal pins of the abstract matching the final DEF, and
+``make test-views`` rejected every broken copy. ``make compare-views``
+passed at FF and failed at SS on six arcs of ``pcs_data[0]`` and
+``scan_out[1]``, whose port cells leave more port net outside the views than
+the tolerance allows (see Port nets). By the project's own bar the views are
+not fit for hand-off at those two ports, and elsewhere they are fit as far as
+these checks go. The arcs of its eight ports with listed port-buffer misses
+were not compared.

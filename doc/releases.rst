@@ -1,13 +1,66 @@
 Releases and status
 ===================
 
-Brenta-ERA has been released four times. Release 1.0 is the block
+Brenta-ERA has been released five times. Release 1.0 is the block
 ``brenta_era`` at 48 channels as the flow laid it out (route-5), and release
 1.1 is the same layout after the post-route timing ECO. Release 1.2 adds the
 64-channel derivative ``brenta_era_c64`` and keeps the block as released in
-1.1. Release 1.3 mends five defects of the RTL at both levels, with both
-layouts built again and signed off again. Every figure below names the run
-that made it, and the run records give the reports behind it.
+1.1. Release 1.3 mends five defects of the RTL at both levels, and release
+1.4 one more, each time with both layouts built again and signed off again.
+Every figure below names the run that made it, and the run records give the
+reports behind it.
+
+Release 1.4
+-----------
+
+Release 1.4 is one functional change of both levels, laid out again from
+synthesis and signed off again. It mends one defect of the pacer, found at
+the ports of both levels (F6, ``rate_raise``): a ``CH_RATE`` write that a
+recheck committed in the cycle before a charge of the same channel counted
+the new rate over every tick since the channel's last stored update, so a
+channel whose rate was raised could send up to its allowance early. A charge
+that follows an operation of its own channel by one cycle now starts from
+that operation's result. ``rate_raise`` failed on the RTL of 1.3 at both
+levels and passes on this RTL (bench-rate-1).
+
+The layouts are route-7 with the ECO eco-3 for the block and route-c64-6
+with eco-c64-5 for the derivative, both built at commit e3a8762. On the new
+RTL, release 1.3's flow overflowed global route by 12 edges at 48 channels
+and 23 at 64, and the flow changed in three places:
+
+* A soft blockage keeps global placement out of the corners east of both
+  macro rows, and a hard strip of 25 um stands behind each row's last macro
+  (D10). The corners had drawn a row's read registers and their wires along
+  the row on M6, and hold buffers of the last macro's pins behind it.
+* An inverter that is the only cell on a port net counts as a port buffer,
+  and a repair buffer that takes a port net after the tree's repair or at
+  global route moves to its pin (D11). Global placement's repair had left
+  such inverters up to 137 um from their pins on 190 inputs of the block and
+  160 of the derivative in release 1.3, outside the timing views and unseen
+  by the floorplan check, which counted buffers only.
+* The ECO's setup bound comes from each level's own routed start less 5 ps,
+  where the block's had been fixed at 62 ps since release 1.0. The block's
+  start had +57.91 ps and its ECO left +57.92 ps.
+
+Global route then left one edge a track over the derated capacity at each
+level. The ECO added 102 delay cells to the block and 180 to the derivative.
+No earlier ECO script or patch is left unused. Releases 1.0 to 1.3 are
+rebuilt from their commits 9ae28b7, 59fca1d, 3a5d825 and d875db6.
+
+The derivative's recording run is signoff-c64-5, ``make signoff
+LEVEL=brenta_era_c64 NUM_CORES=4 SIGNOFF_ARGS="-j 4 --record"`` at 57e736c.
+It reads ``SIGNOFF PASS brenta_era_c64: 29 passed`` with ``frozen`` (180
+cells added, none removed, resized or moved). Its own checks passed 13 of
+14: ``compare-views`` failed at SS, where four arcs of ``pcs_data[0]`` and
+two of ``scan_out[1]`` differ from the block's own timing by 3.00 to 3.50 ps
+against the tolerance of 3 ps (see Known weaknesses of the block). The
+block's recording run is signoff-11, the same command with
+``LEVEL=brenta_era``, run after it. It reads ``SIGNOFF OPEN brenta_era``: 25
+checks pass, and ``bench``, ``coverage``, ``mutants`` and ``gatesim`` are
+open on the pending items of ``late`` alone. Its own checks passed 13 of 14,
+with ``compare-views`` failing at SS on one arc of ``pcs_ready`` (3.65 ps). The final DEFs are
+d0a4a8ccf657... (eco-3) and e30681e74d08... (eco-c64-5). No release run
+(``--release``, from a clean checkout) has been made of 1.4.
 
 Release 1.3
 -----------
@@ -227,7 +280,8 @@ unchanged. Commit abedc83 added the derivative's buffer share, and commit
 at 48 channels and gives 9 at 64. Release 1.3 changes the RTL of both levels
 (5256158ea936) for the design review rows F1 to F5, each with the failing
 test or model run that called for it (771e233, e8ba4f7, 745fcdf, ccc6540,
-a4eb74d and 56dcdc4). A change to ``rtl/`` from here on cites the sign-off
+a4eb74d and 56dcdc4). Release 1.4 changes the pacer (b3bc281c0ef9, commit
+8786b68) for the review row F6, which ``rate_raise`` called for. A change to ``rtl/`` from here on cites the sign-off
 report, review row or failing test that calls for it.
 
 The 64-channel derivative
@@ -239,19 +293,22 @@ two-row allowance (specification, section "Buffer share at 64 channels"), and
 it is placed on an outline of its own. It is built with
 ``LEVEL=brenta_era_c64`` in ``build/brenta_era_c64``.
 
-In release 1.3 its layout is route-c64-5 with the ECO eco-c64-4, built at
-commit d875db6 (final DEF 9c31f904bf23..., GDS 79827feb32cf...). The global
+In release 1.4 its layout is route-c64-6 with the ECO eco-c64-5, built at
+commit e3a8762 (final DEF e30681e74d08..., GDS 22d56aa1e87a...). The global
 route left one edge a track over the derated capacity against its bound of
-10, and the routed start had +75.78 ps of setup at SS and +7.32 ps of hold at
-FF. The ECO added 130 delay cells and brought hold at FF to +11.0 ps in the
-stage's own timing and in sign-off (signoff-c64-4). Release 1.2's layout was
-route-c64-4 with eco-c64-3 (final DEF 8671ec71276b...), rebuilt from commit
-3a5d825.
+10, and the routed start had +52.50 ps of setup at SS and +3.95 ps of hold at
+FF. The ECO added 180 delay cells and brought hold at FF to +11.0 ps in the
+stage's own timing and in sign-off (signoff-c64-5). Release 1.3's layout was
+route-c64-5 with eco-c64-4 (final DEF 9c31f904bf23...), rebuilt from commit
+d875db6, and release 1.2's route-c64-4 with eco-c64-3 (final DEF
+8671ec71276b...), rebuilt from commit 3a5d825.
 
 .. image:: layout_c64.png
    :width: 480
 
-The picture is eco-c64-4's final layout, drawn as the block's is.
+The picture is eco-c64-5's final layout, drawn as the block's is. The
+corners east of the macro rows stay empty but for the port buffers of the
+east pins (D10).
 
 Known weaknesses of the block
 -----------------------------
@@ -262,14 +319,28 @@ These stand in every release unless the item says otherwise.
   of them behind the pacer's two multipliers. The equivalence job's proof of
   the final netlist covers them (Brenta-ERA verification).
 * Two mutants survived at 48 channels on the RTL of 1.2 (mutants-1), and one
-  survives at 64 channels on the RTL of 1.3 with five control mutants
-  (signoff-c64-4). Brenta-ERA verification gives the reasoning for each
-  survivor, which is not a proof. On the RTL of 1.3 the check gives no figure
+  survives at 64 channels on the RTL of 1.4 with five control mutants
+  (signoff-c64-5). Brenta-ERA verification gives the reasoning for each
+  survivor, which is not a proof. Since release 1.3 the check gives no figure
   at 48 channels while ``late`` fails there.
-* A recheck that commits a ``CH_RATE`` write, followed in the next cycle by a
-  charge of the same channel, applies the new rate to the time since the
-  channel's last update, because stage 2 of the pacer is not forwarded to
-  that charge. It was found while F1 was mended, and no test shows it yet.
+* ``rate_raise`` catches F6 only in the trials where the channel's last
+  stored update lies some ticks before the rate write, which the scrub's
+  phase decides: 4 of its 32 trials at either level, with 64 bytes of margin
+  at the first failing cycle (bench-rate-1).
+* The timing views differ from the block's own timing by more than the
+  comparison's 3 ps at SS on three ports in release 1.4: ``pcs_data[0]``
+  and ``scan_out[1]`` at 64 channels (up to 3.50 ps, signoff-c64-5) and
+  ``pcs_ready`` at 48 (3.65 ps, signoff-11). Their port cells stand within
+  the floorplan check's 4 um of their pins, but the input's is a BUFx6f with
+  a large input and the outputs' are HB1xp67 with a weak output, so their
+  port nets are worth
+  more than the 2.4 ps that the tolerance allows for. Placing each port cell
+  on the free site next to its pin after the last repair, or holding the
+  port cells' size, would close it; neither is in the flow yet.
+* Until release 1.4 the floorplan check counted only buffers as port cells,
+  so the 190 inputs of the block and 160 of the derivative whose only cell
+  was an inverter up to 137 um from the pin went unseen in release 1.3, and
+  the timing views of 1.3 leave those wires out (D11).
 * A source that sends a start of packet on an open packet (an input error
   counted in ``FORCED_END``) adds terminator rows, so up to six rows can
   arrive in the pool rule's window, more than the reserve of 3 covers (found
@@ -296,8 +367,10 @@ These stand in every release unless the item says otherwise.
   sign-off's on one path (extract-1), and the report of ``make finish`` still
   times on the router's own extraction.
 * Global routing met its overflow bound of five edges with three in route-5
-  and one in route-6. The count moves by a few edges from one placement to
-  the next: on the RTL of 1.3 at density 0.50 it reached 8 tracks, and the
-  block now places at 0.45 (route-6).
+  and one in route-6 and route-7. The count moves by a few edges from one
+  placement to the next, and more where the packer's side changes: on the
+  RTL of 1.3 at density 0.50 it reached 8 tracks, and the block now places
+  at 0.45 (route-6); on the RTL of 1.4 the corners east of the macro rows
+  drew 12 and 23 edges until they were blocked (route-7).
 * ``pcs_ready`` reaches the output data selects as well as the clock-gate
   enables. Review row R12 gives the reason it stays.

@@ -96,6 +96,17 @@ cells and macros over the core, as the floorplan check does.
    signoff-10  2026-12-24  d875db6,          48        sign-off    +85.9     0         +11.0     n/a       0      17,264      49.5%        0.8%
                            5256158ea936                (SIGNOFF
                                                        OPEN)
+   grt-7       2026-12-24  8786b68 with      48        global      +55.6     0         +10.0     12        n/a    n/a         n/a          n/a
+                           release 1.3's               route
+                           flow,                       (stop)
+                           b3bc281c0ef9
+   route-7     2026-12-24  e3a8762,          48        finish      +41.6     0         +10.0     1         0      17,254      49.5%        1.0%
+                           b3bc281c0ef9
+   eco-3       2026-12-24  e3a8762,          48        post-route  +57.9     0         +11.0     1         0      17,260      49.5%        1.0%
+                           b3bc281c0ef9                ECO
+   signoff-11  2026-12-24  57e736c,          48        sign-off    +58.9     0         +11.0     n/a       0      17,265      49.5%        1.0%
+                           b3bc281c0ef9                (SIGNOFF
+                                                       OPEN)
    ==========  ==========  ================  ========  ==========  ========  ========  ========  ========  =====  ==========  ===========  ======
 
 Records:
@@ -141,6 +152,14 @@ Records:
   after 8 tracks of overflow at 0.50, and its ECO stage (eco-2), 100 delay
   cells
 * :doc:`signoff-10`: the recording run of release 1.3 for the block
+* :doc:`route-7`: the block on the RTL of release 1.4 after grt-7
+  overflowed 12 edges: soft blockages over the corners east of the macro
+  rows, a hard strip behind each row's last macro, inverters and repair
+  buffers on port nets taken to their pins, and its ECO stage (eco-3), 102
+  delay cells
+* :doc:`signoff-11`: the recording run of release 1.4 for the block,
+  ``SIGNOFF OPEN`` on ``late`` alone, own checks 13 of 14 (``compare-views``
+  failing at SS on ``pcs_ready``)
 
 The 64-channel derivative
 -------------------------

@@ -118,7 +118,8 @@ Own checks
 The equivalence proof of the final netlist against the RTL ended
 ``EQUIVALENT (exit 0)`` with ``scan_en`` held at 0.
 
-The six arcs over the tolerance are all of ``pcs_data[0]`` at SS:
+The six arcs over the tolerance are four of ``pcs_data[0]`` and two of
+``scan_out[1]``, all at SS:
 
 .. code-block:: text
 
@@ -126,15 +127,19 @@ The six arcs over the tolerance are all of ``pcs_data[0]`` at SS:
    early          pcs_data[0]          rise     572.13    575.63   -3.50
    late*1.05      pcs_data[0]          rise     626.60    629.78   -3.18
    early*0.95     pcs_data[0]          rise     543.52    546.85   -3.32
+   early          scan_out[1]          rise     900.40    903.56   -3.16
+   early*0.95     scan_out[1]          rise     855.38    858.38   -3.00
 
 Its port cell, ``output1191``, is an ``HB1xp67`` at (318.600, 181.170) um,
 3.3 um from the pin at the core's east edge, within the floorplan check's
 4 um, while the sites between it and the edge hold only fill. The weak cell
 drives the 3.9 um of port net, which the clock-to-output arcs leave out, and
 that is worth more than the 2.4 ps that the tolerance of 3 ps allows for.
+The port cell of ``scan_out[1]`` is an ``HB1xp67`` too, 3.1 um beyond the
+nearest row, and its two early arcs err on the safe side for hold.
 The pin lies in the north-east corner, which global placement now leaves
 empty (D10). Placing each port cell on the free site next
 to its pin after the last repair, or holding the port cells' size, would
 close it; neither is in the flow. The views are therefore not fit for
-hand-off at ``pcs_data[0]`` by the project's own bar, although sign-off
+hand-off at ``pcs_data[0]`` and ``scan_out[1]`` by the project's own bar, although sign-off
 passes. This stays open.
