@@ -424,3 +424,17 @@ one of release 1.3, mended in release 1.4.
        repair at global route moves to its pin.
      - route-7 and route-c64-6 (floorplan check's port buffers, 8 listed
        misses at each level, all scan pairs over the north macro row)
+   * - D12
+     - Release 1.4's timing views miss the block's own timing by more than
+       3 ps at SS on three sampled ports. At 64 channels the ``HB1xp67``
+       port cells of ``pcs_data[0]`` and ``scan_out[1]`` stand 3.4 and 4.1
+       um from their pins, and the views leave their port nets out. At 48
+       channels the worst setup path from ``pcs_ready`` runs through a full
+       adder's arc from ``CON`` to ``SN``, which the router's Liberty writer
+       leaves out.
+     - serious
+     - Open. ``compare-views`` stands in the pending list at both levels,
+       and neither level is signed off. A port cell on the free site nearest
+       its pin after the last repair closes the output arcs in a trial that
+       is not on main; the ``pcs_ready`` arc has no cure in the flow.
+     - signoff-11 and signoff-c64-5 (``compare-views``); views-trial-1

@@ -34,8 +34,8 @@ level, and ``record`` does not apply to a recording run. "Releases and
 status" gives the runs that sign each release.
 
 At both levels a few port arcs of the SS timing views differ from the block's
-own timing by more than the comparison's 3 ps, which the flow does not close
-yet (see Port nets and Rebuilding the views).
+own timing by more than the comparison's 3 ps (see Comparison with the
+block's own timing), so neither level is signed off.
 
 Outline and placement
 ---------------------
@@ -440,15 +440,13 @@ differ from the block's own timing was not measured.
 
 A port cell within the 4 um can still leave more port net outside the views
 than the comparison allows. The tolerance of 3 ps leaves 2.4 ps for the port
-net, and a cell with a weak output or a large input takes more than that over
-a few um of wire. The port cells of ``pcs_ready`` in the block, a ``BUFx6f``
-with a large input, and of ``pcs_data[0]`` and ``scan_out[1]`` in the
-derivative, each an ``HB1xp67`` with a weak output, stand within the check's
-4 um, but their arcs differ by more than 3 ps at SS (see Comparison with the
-block's own timing). The flow does not close this yet. Placing each port cell
-on the free site next to its pin after the last repair, or holding the port
-cells' size, would close it. Ports outside the comparison's sample were not
-measured, and their cells can stand as far from their pins.
+net, and an output cell with a weak output takes more than that over a few
+um of wire. The port cells of ``pcs_data[0]`` and ``scan_out[1]`` in the
+derivative, each an ``HB1xp67``, stand 3.4 and 4.1 um from their pins, with
+free sites between them and the edge, and their clock-to-output arcs differ
+by more than 3 ps at SS (see Comparison with the block's own timing). Ports
+outside the comparison's sample were not measured, and their cells can stand
+as far from their pins.
 
 Comparison with the block's own timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -526,9 +524,16 @@ arcs of ``pcs_data[0]`` (-3.03 to -3.50 ps) and the early and derated early
 arcs of ``scan_out[1]`` (-3.16 ps, and -3.00 ps, which is over 3 ps before
 rounding). At FF every arc lies within 3 ps at both levels, and the largest
 differences are on the early arc of ``pcs_data[0]`` (-1.32 ps in the block,
--1.60 ps in the derivative). Each port over the tolerance has a port cell
-that leaves more net outside the views than the tolerance allows (see Port
-nets).
+-1.60 ps in the derivative). The derivative's arcs over the tolerance come
+from port nets (see Port nets). The block's arc of ``pcs_ready`` does not:
+the block's worst setup path from ``pcs_ready`` ends at
+``u_packer.read_room_q`` through a full adder's arc from ``CON`` to ``SN``,
+which the router's timer follows and its Liberty writer leaves out, so the
+view gives the margin of the next endpoint, ``u_packer.queue_sop[0]``
+(148.25 ps). With those arcs disabled the block's own timing gives the same
+148.25 ps, and the path's port net is worth 0.24 ps (views-trial-1). A top
+timed with these views must allow for that arc; other ports whose worst
+path runs through such an arc were not searched for.
 
 A negative difference means that the view is faster than the block. On
 ``pcs_ready`` the SS view asks 3.65 ps less setup than the block needs, and

@@ -6,7 +6,8 @@ Brenta-ERA has been released five times. Release 1.0 is the block
 1.1 is the same layout after the post-route timing ECO. Release 1.2 adds the
 64-channel derivative ``brenta_era_c64`` and keeps the block as released in
 1.1. Release 1.3 mends five defects of the RTL at both levels, and release
-1.4 one more, each time with both layouts built again and signed off again.
+1.4 one more, each time with both layouts built again and run through
+sign-off again.
 Every figure below names the run that made it, and the run records give the
 reports behind it.
 
@@ -14,7 +15,7 @@ Release 1.4
 -----------
 
 Release 1.4 is one functional change of both levels, laid out again from
-synthesis and signed off again. It mends one defect of the pacer, found at
+synthesis and run through sign-off again. It mends one defect of the pacer, found at
 the ports of both levels (F6, ``rate_raise``): a ``CH_RATE`` write that a
 recheck committed in the cycle before a charge of the same channel counted
 the new rate over every tick since the channel's last stored update, so a
@@ -53,7 +54,8 @@ It reads ``SIGNOFF PASS brenta_era_c64: 29 passed`` with ``frozen`` (180
 cells added, none removed, resized or moved). Its own checks passed 13 of
 14: ``compare-views`` failed at SS, where four arcs of ``pcs_data[0]`` and
 two of ``scan_out[1]`` differ from the block's own timing by 3.00 to 3.50 ps
-against the tolerance of 3 ps (see Known weaknesses of the block). The
+against the tolerance of 3 ps (see Known weaknesses of the block), so the
+derivative is not signed off. The
 block's recording run is signoff-11, the same command with
 ``LEVEL=brenta_era``, run after it. It reads ``SIGNOFF OPEN brenta_era``: 25
 checks pass, and ``bench``, ``coverage``, ``mutants`` and ``gatesim`` are
@@ -329,14 +331,12 @@ These stand in every release unless the item says otherwise.
   at the first failing cycle (bench-rate-1).
 * The timing views differ from the block's own timing by more than the
   comparison's 3 ps at SS on three ports in release 1.4: ``pcs_data[0]``
-  and ``scan_out[1]`` at 64 channels (up to 3.50 ps, signoff-c64-5) and
-  ``pcs_ready`` at 48 (3.65 ps, signoff-11). Their port cells stand within
-  the floorplan check's 4 um of their pins, but the input's is a BUFx6f with
-  a large input and the outputs' are HB1xp67 with a weak output, so their
-  port nets are worth
-  more than the 2.4 ps that the tolerance allows for. Placing each port cell
-  on the free site next to its pin after the last repair, or holding the
-  port cells' size, would close it; neither is in the flow yet.
+  and ``scan_out[1]`` at 64 channels (up to 3.50 ps, signoff-c64-5), whose
+  ``HB1xp67`` port cells drive port nets that the views leave out, and
+  ``pcs_ready`` at 48 (3.65 ps, signoff-11), whose worst path runs through
+  a full adder's arc from ``CON`` to ``SN`` that the router's Liberty writer
+  leaves out (views-trial-1). ``compare-views`` stands in the pending list
+  at both levels, and neither level is signed off.
 * Until release 1.4 the floorplan check counted only buffers as port cells,
   so the 190 inputs of the block and 160 of the derivative whose only cell
   was an inverter up to 137 um from the pin went unseen in release 1.3, and

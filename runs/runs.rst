@@ -275,6 +275,11 @@ Records:
 * :doc:`signoff-c64-5`: the recording run of release 1.4 for the
   derivative, ``SIGNOFF PASS`` with own checks 13 of 14 (``compare-views``
   failing at SS on ``pcs_data[0]``)
+* :doc:`views-trial-1`: both levels: what lies behind the view arcs of release
+  1.4 that miss the block's own timing (port nets at 64 channels, the Liberty
+  writer leaving out the full adders' arc from ``CON`` to ``SN`` for
+  ``pcs_ready`` at 48), and a trial flow, not on main and not signed off,
+  that moves each port cell to the free site nearest its pin
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
 --record``), from signoff-4 for 1.0 and from signoff-7 for 1.1, and its
