@@ -108,11 +108,10 @@ Own checks
    own checks: 13 passed, 1 failed
 
 The one arc over the tolerance is the setup of ``pcs_ready`` falling at SS
-(Liberty 148.25 ps, block 151.90 ps, -3.65 ps). Its port cell,
-``input998``, is a ``BUFx6f`` about 2.5 um from the pin, within the
-floorplan check's 4 um. The large input of that cell makes the port net,
-which the setup arcs leave out, worth more than the 2.4 ps that the
-tolerance of 3 ps allows for, so the view is optimistic for the top by
-0.65 ps beyond it. The equivalence proof of the final netlist against the
+(Liberty 148.25 ps, block 151.90 ps, -3.65 ps), so the view is optimistic
+for the top by 0.65 ps beyond the tolerance. The port net is not the cause:
+the block's worst path from ``pcs_ready`` runs through a full adder's arc
+from ``CON`` to ``SN``, which the router's Liberty writer leaves out, and
+the view gives the next endpoint's margin (views-trial-1). The equivalence proof of the final netlist against the
 RTL ended ``EQUIVALENT (exit 0)`` with ``scan_en`` held at 0. This stays
 open, with the derivative's misses (signoff-c64-5).

@@ -140,6 +140,7 @@ nearest row, and its two early arcs err on the safe side for hold.
 The pin lies in the north-east corner, which global placement now leaves
 empty (D10). Placing each port cell on the free site next
 to its pin after the last repair, or holding the port cells' size, would
-close it; neither is in the flow. The views are therefore not fit for
+close it; neither is in the flow (the first closed these arcs in a trial,
+views-trial-1). The views are therefore not fit for
 hand-off at ``pcs_data[0]`` and ``scan_out[1]`` by the project's own bar, although sign-off
 passes. This stays open.
