@@ -75,7 +75,7 @@ side by side.
   early run and its floorplan and scan check.
 
 It ends with each step's time and a count of the steps that passed and
-failed. A trial from a clean checkout of commit f22ad68 took 5 minutes, with
+failed. A trial from a clean checkout of commit 171f928 took 5 minutes, with
 19 steps passed.
 
 Tools
